@@ -1,0 +1,330 @@
+=======================================
+Muon segment refit block: the interface
+=======================================
+
+This is what you see at the ports and registers of ``muon_refit``, with the
+outcome wherever requests meet on one address or resource. The function, the
+pipeline and the table formats are in the design plan (``doc/plan.rst``).
+
+
+Ports
+=====
+
+Every input is timed against its own clock. Port budgets count from the mean
+clock arrival at the block's port registers.
+
+Core clock, reset and sector links (west)
+-----------------------------------------
+
+================  =========  =====  =======================================
+Port              Direction  Width  Description
+================  =========  =====  =======================================
+``clk``           in         1      Core clock, 7.0 ns
+``rst_n``         in         1      Core reset, active low, asynchronous
+``link0_valid``   in         1      Candidate on ``link0_data`` this cycle
+``link0_data``    in         112    Candidate word (design plan, "Candidate
+                                    word")
+``link1_valid``   in         1      As ``link0_valid``, sector link 1
+``link1_data``    in         112    As ``link0_data``, sector link 1
+``link2_valid``   in         1      As ``link0_valid``, sector link 2
+``link2_data``    in         112    As ``link0_data``, sector link 2
+================  =========  =====  =======================================
+
+The links are valid-only: the block never stalls them. Inputs arrive up to
+2.8 ns after the clock.
+
+Results (east)
+--------------
+
+================  =========  =====  =======================================
+Port              Direction  Width  Description
+================  =========  =====  =======================================
+``res0_valid``    out        1      Result of lane 0 on ``res0_data``
+``res0_data``     out        64     Result word (design plan, "Result
+                                    word"); all zeros while ``res0_valid``
+                                    is low
+``res1_valid``    out        1      As ``res0_valid``, lane 1
+``res1_data``     out        64     As ``res0_data``, lane 1
+``res2_valid``    out        1      As ``res0_valid``, lane 2
+``res2_data``     out        64     As ``res0_data``, lane 2
+================  =========  =====  =======================================
+
+Outputs leave east port registers and are due 3.5 ns before the next edge at
+the receiver. A candidate sampled on link `i` at edge `n` gives its result on
+``res<i>`` between edges ``n + 13`` and ``n + 14``, unless its lane was held
+and the candidate was dropped.
+
+AHB-Lite slave (north)
+----------------------
+
+================  =========  =====  =======================================
+Port              Direction  Width  Description
+================  =========  =====  =======================================
+``hclk``          in         1      AHB clock, 20 ns
+``hresetn``       in         1      AHB reset, active low, released
+                                    synchronously to ``hclk``
+``hsel``          in         1      Slave select
+``haddr``         in         16     Byte address
+``htrans``        in         2      IDLE, BUSY, NONSEQ, SEQ
+``hwrite``        in         1      Write when high
+``hsize``         in         3      Only ``3'b010`` (32 bits) is served
+``hburst``        in         3      Not used: each beat is served alone
+``hprot``         in         4      Not used
+``hwdata``        in         32     Write data, in the data phase
+``hready``        in         1      The bus's ready; a transfer is taken
+                                    when ``hsel``, ``hready`` and
+                                    ``htrans[1]`` are high
+``hreadyout``     out        1      Low while this slave extends a data
+                                    phase
+``hrdata``        out        32     Read data, valid when ``hreadyout`` is
+                                    high at the end of a read's data phase
+                                    with OKAY; 0 otherwise
+``hresp``         out        1      0 OKAY, 1 ERROR
+================  =========  =====  =======================================
+
+Inputs arrive up to 9 ns after ``hclk`` and outputs are due 9 ns before the
+next edge.
+
+JTAG (north)
+------------
+
+================  =========  =====  =======================================
+Port              Direction  Width  Description
+================  =========  =====  =======================================
+``jtag_tck``      in         1      Test clock, 100 ns or slower
+``jtag_tms``      in         1      Test mode select
+``jtag_tdi``      in         1      Test data in, sampled on the rising
+                                    edge of ``jtag_tck``
+``jtag_trst_n``   in         1      Test reset, active low; released with
+                                    ``jtag_tms`` high
+``jtag_tdo``      out        1      Test data out, changes on the falling
+                                    edge of ``jtag_tck``
+``jtag_tdo_en``   out        1      High while ``jtag_tdo`` carries data
+                                    (Shift-IR and Shift-DR)
+================  =========  =====  =======================================
+
+Scan (north)
+------------
+
+================  =========  =====  =======================================
+Port              Direction  Width  Description
+================  =========  =====  =======================================
+``scan_en``       in         1      Shift enable; opens every clock gate
+``scan_mode``     in         1      Test mode; bypasses the reset
+                                    synchronizers
+``scan_in``       in         24     Chain inputs
+``scan_out``      out        24     Chain outputs (0 until the chains are
+                                    stitched in the layout)
+================  =========  =====  =======================================
+
+``scan_en`` and ``scan_mode`` are 0 in functional use.
+
+
+AHB transfers
+=============
+
+A transfer to a register in the ``hclk`` domain completes with OKAY after one
+data-phase cycle. A transfer to the core domain or to a table extends its
+data phase (``hreadyout`` low) until the core's acknowledge returns, which
+takes about four ``hclk`` cycles. An ERROR response takes two cycles, the
+first with ``hreadyout`` low and ``hresp`` high, as AHB-Lite requires, and
+changes nothing.
+
+Every transfer below ends with ERROR and changes nothing:
+
+* ``hsize`` other than 32 bits, or ``haddr[1:0]`` not 0.
+* An address that the map below does not name.
+* A write to a read-only register (``ID``, ``STATUS``).
+* A core-domain or table access while the core reset flag is set (from the
+  assertion of ``rst_n`` until the core is out of reset and the handshake has
+  settled).
+* A table access to a lane that is not held, or whose BIST engine is
+  starting or busy.
+* A ``LANE_CTRL`` write that ``LANE_CTRL`` below refuses.
+
+BUSY and IDLE transfers get a zero-wait OKAY. ``hburst`` and ``hprot`` are not
+used, so a burst is served beat by beat.
+
+
+Register map
+============
+
+=================  ============  =====  ====================================
+Address            Register      Clock  Access
+=================  ============  =====  ====================================
+``0x0000``         ``ID``        hclk   RO, ``0x4D524631``
+``0x0004``         ``STATUS``    hclk   RO
+``0x0100 + 0x20L`` ``LANE_CTRL`` clk    RW, lane `L` (0 to 2)
+``0x0104 + 0x20L`` ``BEAMSPOT``  clk    RW
+``0x0108 + 0x20L`` ``SECTOR``    clk    RW
+``0x010C + 0x20L`` ``DROP_COUNT`` clk   RO; a write clears it
+``0x0180 + 4s``    ``LEVER``     clk    RW, station `s` (0 to 3), shared
+``0x4000 + 0x4000L``  tables     clk    Lane `L`, below
+=================  ============  =====  ====================================
+
+``STATUS``
+    Bit 0, ``CORE_RESET``: the core reset flag. Other bits read 0.
+
+``LANE_CTRL``
+    ======  ==================  =======  ==================================
+    Bit     Field               Reset    Access
+    ======  ==================  =======  ==================================
+    0       ``HOLD``            1        RW
+    1       ``TABLES_INVALID``  1        read; write 1 to clear
+    2       ``BIST_BUSY``       0        RO, the engine is starting or busy
+    3       ``DRAINED``         1        RO, no candidate inside the lane
+    31:4    0                            RO
+    ======  ==================  =======  ==================================
+
+    A write is refused with ERROR, changing nothing, when the lane's BIST
+    engine is starting or busy, or when it has ``HOLD`` at 0 while
+    ``TABLES_INVALID`` is 1 before the write. To release a lane after loading
+    its tables, write ``0x3`` (clears ``TABLES_INVALID``), then ``0x0``. A BIST
+    start that meets a ``LANE_CTRL`` write in the same ``clk`` cycle wins, and
+    the write is refused.
+
+``BEAMSPOT``
+    Bits 12:0, the lane's beamspot phi, signed; reset 0. Bits 31:13 read 0.
+    A candidate takes the value at edge 4 and keeps it, so a write in
+    mid-traffic never mixes two values in one result.
+
+``SECTOR``
+    Bits 5:0, the sector number put into the lane's results; reset `L`.
+
+``DROP_COUNT``
+    Bits 15:0, candidates dropped while the lane was held; it stops at
+    ``0xFFFF``. Reset 0. A write of any value clears it.
+
+``LEVER``
+    Bits 7:0, the lever arm of station `s`, unsigned; reset 0. Shared by
+    the lanes.
+
+``SECTOR`` and ``LEVER`` take effect at a ``clk`` edge. A candidate in flight
+at that edge may carry either value of each register, so change them while
+the lanes are held when every result must use one set.
+
+Tables
+------
+
+The table window of lane `L` starts at ``0x4000 + 0x4000L``.
+
+===================  =============  =======  =====================================
+Offset               Table          Words    Entry address
+===================  =============  =======  =====================================
+``0x0000-0x07FF``    fit_curvature  256x64   ``(offset >> 3)``, half ``offset[2]``
+``0x0800-0x0FFF``    fit_phi        256x64   ``(offset - 0x800) >> 3``
+``0x1000-0x13FF``    momentum       256x32   ``(offset - 0x1000) >> 2``
+``0x1400-0x17FF``    window         256x32   ``(offset - 0x1400) >> 2``
+``0x1800-0x19FF``    alignment      64x64    ``(offset - 0x1800) >> 3``
+===================  =============  =======  =====================================
+
+Other offsets in the window end with ERROR. For the 64-bit tables, offset bit
+2 selects the half: 0 is bits 31:0 and 1 is bits 63:32. A write of the low
+half goes to the staging register of the table-load unit and leaves the
+macro unchanged. A write of the upper half writes the whole entry, with the
+last low half staged to any 64-bit table. A read of either half returns that
+half of the entry. The staging register has no reset.
+
+A table access to a held lane waits until the lane has drained
+(``DRAINED``), so it never meets a candidate's read.
+
+
+Test access
+===========
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 for its state machine, instruction register and
+the BYPASS and IDCODE instructions. The instruction register is 4 bits, shift
+order LSB first, and captures ``0101``.
+
+==========  ===========  ======================================================
+Code        Instruction  Data register between ``jtag_tdi`` and ``jtag_tdo``
+==========  ===========  ======================================================
+``0001``    IDCODE       32-bit ``0x14D52001`` (version 1, part ``0x4D52``,
+                         manufacturer field 0, bit 0 is 1); selected in
+                         Test-Logic-Reset
+``0100``    MBIST        The IEEE 1687 network below
+``1111``    BYPASS       1 bit, captures 0
+other       BYPASS
+==========  ===========  ======================================================
+
+The manufacturer field of ``IDCODE`` is a parameter for chip integration.
+
+IEEE 1687 network
+-----------------
+
+Under ``MBIST`` the path is ``jtag_tdi``, SIB 0, SIB 1, SIB 2, ``jtag_tdo``.
+SIB `L` is one bit. When it is open, lane `L`'s BIST register is inserted
+between the SIB's input and the SIB bit. With every SIB closed the path is 3
+bits long, and the first bit shifted out is SIB 2's. A SIB captures its own
+state, and its update in Update-DR opens or closes it from the next
+Capture-DR on. Test-Logic-Reset and ``jtag_trst_n`` close every SIB.
+
+BIST register
+-------------
+
+28 bits, bit 0 nearest ``jtag_tdo``. In Capture-DR the control bits capture
+their current value and the status bits the lane's status. In Update-DR, with
+the segment inserted, the control bits take the shifted value.
+
+=======  ================  ======================================================
+Bits     Field             Description
+=======  ================  ======================================================
+0        ``RUN``           Control. A rise starts a run; a fall stops one
+2:1      ``BACKGROUND``    Control. Background pattern (design plan, "Memory
+                           BIST")
+7:3      ``MASK``          Control. Bit ``3+k`` tests macro `k`
+8        ``BUSY``          Status. A run is in progress
+9        ``DONE``          Status. The last run ended without a stop
+14:10    ``MACRO_DONE``    Status. Macro `k` was tested in the last run
+19:15    ``MACRO_FAIL``    Status. Macro `k` failed a read
+27:20    ``FAIL_ADDR``     Status. Address of the first failing read
+=======  ================  ======================================================
+
+Bits 27:10 read 0 unless ``DONE`` reads 1. Test-Logic-Reset and
+``jtag_trst_n`` clear the control bits.
+
+
+When requests meet
+==================
+
+================================================  =============================================
+Case                                              Outcome
+================================================  =============================================
+Candidate on a lane whose hold changes            Either refitted completely or dropped and
+                                                  counted
+Table access while the lane is held but not       The access waits until the lane has drained
+drained
+Table access to a lane that is not held           ERROR, nothing changes
+Table access during that lane's BIST run          ERROR, nothing changes
+BIST start on a lane that software has not held   The start sets hold and ``TABLES_INVALID``;
+                                                  the engine waits for the drain
+BIST start and ``LANE_CTRL`` write in one cycle   The start wins; the write ends with ERROR
+``LANE_CTRL`` write clearing hold with            ERROR, nothing changes
+``TABLES_INVALID`` set, or during a run
+Table access in flight when a BIST start          The access was accepted first and completes;
+arrives                                           the engine waits for its end, since it drains
+                                                  the lane's table port too
+``BEAMSPOT`` write in mid-traffic                 Each candidate uses one value, taken at edge 4
+``SECTOR`` or ``LEVER`` write in mid-traffic      Each candidate uses the old or new value of
+                                                  each register
+Core reset in mid-transfer                        The transfer ends with ERROR; the access may
+                                                  or may not have taken effect
+Core reset shorter than one ``hclk`` period       The same: the flag is set asynchronously
+AHB access in the first ``hclk`` cycle after the  ERROR while the flag is set; served once it
+core reset ends                                   has cleared
+AHB reset in mid-transfer                         The slave returns to idle; the core access may
+                                                  still take effect; no other word changes
+AHB access in the first cycle after ``hresetn``   Taken and served
+rises
+Candidate in the first cycles after ``rst_n``     Ignored up to edge 3 after ``rst_n`` rises;
+rises                                             accepted from edge 4
+TAP reset during a BIST run                       The run stops; hold and ``TABLES_INVALID``
+                                                  stay set
+TAP access in the first ``jtag_tck`` cycle after  Taken: the TAP leaves Test-Logic-Reset on the
+``jtag_trst_n`` rises                             first edge with ``jtag_tms`` low
+Core reset during a BIST run                      The engine returns to idle; the tables are
+                                                  invalid, and ``RUN`` at 1 does not restart it
+================================================  =============================================

@@ -1,0 +1,509 @@
+=====================================
+Muon segment refit block: design plan
+=====================================
+
+The ``muon_refit`` block refits muon candidates for the barrel Level-1 trigger
+with a vertex constraint. Each of twenty chips serves three sectors. Candidates
+arrive on three sector links from the west, are refitted in three parallel
+lanes and leave as 64-bit result words to the east. Tables are loaded over
+AHB-Lite from the north, and the memories are tested by an at-speed March C-
+BIST reached from a JTAG TAP through IEEE 1687 segment insertion bits. The
+block is implemented flat in IHP SG13G2 at 143 MHz (7.0 ns) as one sign-off
+level.
+
+This document is the specification. The ports and registers, and the outcome
+wherever requests meet, are given in the interface specification
+(``doc/interface.rst``). The design review's findings are in
+``doc/design_review.rst``.
+
+
+Function
+========
+
+Link `i` feeds lane `i` in every cycle. A sector sends at most one candidate
+per cycle, so a lane never sees two at once and the latency is the same for
+every candidate. Three candidates per sector per 25 ns bunch crossing is 0.84
+per 7.0 ns cycle, so a lane has spare capacity. The sustained rate of the
+block is three candidates per cycle, 3,000 per 1,000 cycles, against the
+required 2,520.
+
+Candidate word
+--------------
+
+A candidate is a 112-bit link word, sampled at a rising edge of ``clk`` when
+its ``valid`` is high. Station `s` (0 to 3) occupies bits ``26s+25`` to
+``26s``.
+
+=====================  =====  ========  =====================================
+Bits                   Width  Type      Field
+=====================  =====  ========  =====================================
+``26s+12 : 26s``       13     signed    position of station `s`
+``26s+22 : 26s+13``    10     signed    bending angle of station `s`
+``26s+25 : 26s+23``    3      unsigned  quality of station `s`; 0 means no
+                                        segment
+``107:104``            4      unsigned  eta bin
+``111:108``            4      unsigned  phi bin
+=====================  =====  ========  =====================================
+
+Station `s` is present when its quality is not 0. The station pattern is the
+4-bit mask with bit `s` set for each present station.
+
+Refit arithmetic
+----------------
+
+All values are two's complement. ``>>>`` is an arithmetic shift right, and
+``sat16(x)`` clamps `x` to the range -32,768 to 32,767. Every intermediate
+below is exact at the width given, so no other rounding occurs.
+
+1. Alignment. The alignment word gives a 10-bit signed position offset and a
+   6-bit signed bending offset for each station. The aligned position is
+   ``apos[s] = pos[s] + poff[s]`` (14 bits) and the aligned bending angle is
+   ``abend[s] = bend[s] + boff[s]`` (11 bits).
+2. Beamspot. The lane's beamspot phi `b` (13-bit signed register) is taken
+   once per candidate, at edge 4, and carried with it. The relative position
+   is ``x[s] = apos[s] - b`` (15 bits) for a present station and 0 for an
+   absent one.
+3. Fit. With the curvature weights ``wc[s]`` and phi weights ``wp[s]``
+   (16-bit signed), the sums are ``Sc = x[0]*wc[0] + ... + x[3]*wc[3]`` and
+   ``Sp`` likewise (33 bits). The curvature is
+   ``c = sat16((Sc + 2^13) >>> 14)`` and the vertex phi is
+   ``v = sat16(((Sp + 2^13) >>> 14) + b)``.
+4. Momentum. With the gain `g` and offset `o` of the momentum word (16-bit
+   signed each), ``q = sat16(((c*g + 2^11) >>> 12) + o)`` is q/pT. The
+   momentum bin is ``m = min(|q| >> 11, 15)``.
+5. Residual windows. With the four lever-arm registers ``L[s]`` (8-bit
+   unsigned), the predicted bending angle is
+   ``p[s] = (c*L[s] + 2^9) >>> 10`` (14 bits), and the residual is
+   ``r[s] = abend[s] - p[s]`` (15 bits). With the half-widths ``h[s]`` of the
+   window word (8-bit unsigned), station `s` passes when it is present and
+   ``|r[s]| <= h[s]``.
+
+The beamspot enters the fit as a point. It is subtracted from every aligned
+position before the sums and added back to the vertex phi. A rotation moves
+every point, the beamspot included, and changes only the vertex phi, so the
+weight of the beamspot follows from the station weights and this form is
+exact. The fit weights are computed offline for each eta bin and station
+pattern and are outside this block.
+
+Result word
+-----------
+
+===========  =====  ========================================================
+Bits         Width  Field
+===========  =====  ========================================================
+``15:0``     16     q/pT, ``q``
+``31:16``    16     vertex phi, ``v``
+``35:32``    4      pass mask, bit `s` set when station `s` passes
+``39:36``    4      station pattern
+``43:40``    4      eta bin
+``47:44``    4      phi bin
+``51:48``    4      momentum bin, ``m``
+``54:52``    3      number of passing stations (0 to 4)
+``60:55``    6      sector number (the lane's ``SECTOR`` register)
+``61``       1      curvature saturated: ``sat16`` clamped ``c``
+``62``       1      q/pT saturated: ``sat16`` clamped ``q``
+``63``       1      vertex phi saturated: ``sat16`` clamped ``v``
+===========  =====  ========================================================
+
+The result port carries all zeros in every cycle in which its ``valid`` is
+low.
+
+Tables
+------
+
+Each lane owns five tables, each in its own SRAM macro. Every table is read
+once per candidate. Four are addressed from the candidate itself and read
+together, and only the window table waits for the momentum result.
+
+=============  ===================================  ====================  ==================================================
+Table          Macro                                Address               Word
+=============  ===================================  ====================  ==================================================
+alignment      ``RM_IHPSG13_1P_64x64_c2_bm_bist``   eta[3:2], phi[3:0]    station `s` at bits ``16s+15:16s``: position
+                                                                          offset in ``16s+9:16s``, bending offset in
+                                                                          ``16s+15:16s+10``
+fit_curvature  ``RM_IHPSG13_1P_256x64_c2_bm_bist``  eta[3:0], pattern     ``wc[s]`` at bits ``16s+15:16s``
+fit_phi        ``RM_IHPSG13_1P_256x64_c2_bm_bist``  eta[3:0], pattern     ``wp[s]`` at bits ``16s+15:16s``
+momentum       ``RM_IHPSG13_1P_256x32_c2_bm_bist``  eta[3:0], phi[3:0]    gain in ``15:0``, offset in ``31:16``
+window         ``RM_IHPSG13_1P_256x32_c2_bm_bist``  eta[3:0], m           ``h[s]`` at bits ``8s+7:8s``
+=============  ===================================  ====================  ==================================================
+
+In each address the first field named is the upper part. SRAM contents
+survive every reset. A table is written and read over AHB only while its lane
+is held, and a table access waits until the held lane has drained, so it never
+meets a candidate's read.
+
+
+Pipeline and latency
+====================
+
+The IHP SRAMs give read data 5.15 ns after the clock at the slow corner. Each
+macro output is therefore registered with no logic in between, by flops
+placed at its pins. No stage holds more than one multiply, one carry-propagate
+add or one macro access.
+
+====  ========================================================================
+Edge  Stage
+====  ========================================================================
+1     Link port registers
+2     Lane input registers; the alignment, fit and momentum tables take their
+      addresses from the link port registers
+3     Table outputs registered at the macro pins
+4     Aligned positions and bending angles, beamspot subtracted
+5     Wire stage: aligned values move east to the multipliers
+6, 7  Station products, each multiply split over two stages
+8     Curvature and vertex phi sums
+9, 10 Momentum and the predicted bending angles, two stages; the momentum bin
+      addresses the window table at edge 10
+11    Window word registered at the macro pins; residuals registered
+12    Window compare, pass mask and count
+13    Result word in the output formatter
+14    East port registers
+====  ========================================================================
+
+A candidate sampled at rising edge `n` leaves the east port registers at edge
+``n + 13``: the result is on the port from just after edge ``n + 13`` until
+edge ``n + 14``, where the receiver samples it. The latency is 13 cycles for
+every candidate and every lane, against the limit of 16.
+
+
+Memories and table load
+=======================
+
+Each lane owns its five macros, 15 in all. Their functional port serves the
+lane's reads and the table accesses. ``A_DLY`` is tied to 1 in every wrapper.
+
+Tables are written and read over AHB while the lane is held. The hold bit is
+set and cleared by software in ``LANE_CTRL``. A held lane drops the candidates
+that arrive and counts them in ``DROP_COUNT``. The candidates already inside
+the lane finish and leave as usual. A candidate near a change of hold is
+either refitted completely or dropped and counted, never anything in between.
+
+The AHB slave, its register file and the table-load unit run on ``hclk``. The
+core-side registers (lane control, beamspot, sector, lever arms, drop
+counters) live in the ``clk`` domain and are reached by a four-phase request
+and acknowledge handshake:
+
+* The address, data and write flag of a request sit in ``hclk`` registers
+  that have no reset and change only while request and acknowledge are both
+  low. A reset of either side never changes them under a request that the
+  core may be taking.
+* The ``hclk`` side raises a request only while the synchronized acknowledge
+  is low. The core side acts only on a rising request that it has seen low
+  since its own reset ended.
+* The core returns its read data and error status in ``clk`` registers that
+  have no reset and change only while its acknowledge is low, so a core reset
+  can never change them under an acknowledge that the ``hclk`` side is
+  sampling.
+* Each side's reset returns its own handshake level to 0.
+
+A core reset sets a flag in the ``hclk`` domain asynchronously, however short
+the pulse. While it is set, the ``hclk`` side ends any pending core access
+with ERROR, drops its request, and answers every new core access with ERROR.
+The flag clears once the core is out of reset (``rst_n`` seen high through a
+synchronizer in ``hclk``) and the synchronized acknowledge is low.
+
+A 64-bit table word is written as two 32-bit halves. The write of the low
+half (address offset 0) is kept in a staging register of the table-load unit,
+and the write of the upper half (offset 4) writes the whole word, with the
+last low half staged. A read of either half reads the macro.
+
+SRAM pins and resets
+--------------------
+
+No reset may move a macro's pins inside its setup window:
+
+* The address, data and mask flops that reach macro pins have no reset.
+* The flops that drive macro enables and write enables, and every flop that
+  selects an address source, are reset synchronously from a core reset whose
+  assertion is also synchronized to ``clk`` (``rst_sram_n`` below).
+* An access cut by a reset of either domain may or may not take effect. No
+  other entry changes.
+
+
+Clocks, resets and modes
+========================
+
+======================  ========  ================================================
+Clock (port, SDC name)  Period    Domain
+======================  ========  ================================================
+``clk``                 7.0 ns    Links, lanes, formatter, BIST engines, core-side
+                                  registers
+``hclk``                20.0 ns   AHB slave, register file, table-load unit
+``jtag_tck``            100.0 ns  TAP and IEEE 1687 network
+======================  ========  ================================================
+
+The three clocks are mutually asynchronous. Every crossing is a two-flop
+synchronizer, or data held stable and qualified by one. Each is bounded in the
+constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
+faster clock with ``set_false_path -hold``, never by clock groups.
+
+Resets
+------
+
+``rst_n`` (core)
+    Asserted asynchronously. Two flops (``reset_sync``) release it on the
+    second rising edge of ``clk`` after ``rst_n`` rises, as ``rst_core_n``.
+    A third flop without reset gives ``rst_sram_n``, which is asserted and
+    released one cycle after ``rst_core_n`` and is used as a synchronous
+    reset by the SRAM control flops and the link valid flops. The first
+    candidate accepted is the one sampled at the fourth rising edge of
+    ``clk`` after ``rst_n`` rises (with ``rst_n`` meeting setup to the first
+    edge). Candidates presented earlier are ignored and not counted.
+``hresetn`` (AHB)
+    Asserted asynchronously and released synchronously to ``hclk``, as
+    AMBA AHB-Lite requires. It resets the AHB slave directly, without a
+    synchronizer, and its release is timed by recovery and removal checks.
+    The first address phase after the release is taken.
+``jtag_trst_n`` (TAP)
+    Resets the TAP and the 1687 network directly and asynchronously. The host
+    releases it with ``jtag_tms`` high, and its release is timed by recovery
+    and removal checks against ``jtag_tck``. The TAP leaves Test-Logic-Reset
+    at the first ``jtag_tck`` edge with ``jtag_tms`` low.
+
+A reset of one domain leaves the other two running:
+
+* Core reset alone. Candidates in flight are lost and no result appears for
+  them. The result ports carry zeros with ``valid`` low. Every lane is held
+  with ``TABLES_INVALID`` set, the beamspot, sector, lever-arm and counter
+  registers take their reset values, and every BIST engine returns to idle
+  with the macros on their functional port. SRAM contents survive, except a
+  word cut in mid-write or the words of a BIST run in progress. A pending
+  core access over AHB ends with ERROR, and new core accesses end with ERROR
+  until the flag clears. The TAP is untouched, and a ``RUN`` bit left at 1 does
+  not start a new run.
+* AHB reset alone. The AHB slave returns to idle and its response is OKAY
+  with ``hreadyout`` high. A core access in flight may still complete in the
+  core. The core side and the lanes run on.
+* TAP reset alone. The TAP goes to Test-Logic-Reset with IDCODE selected,
+  every SIB closes and every ``RUN`` bit clears, so a BIST run in progress
+  stops within six ``clk`` cycles and returns the macros to their functional
+  port, leaving hold and ``TABLES_INVALID`` set.
+
+Modes
+-----
+
+=======  ==========================================  ===============================
+Mode     Clocks                                      Settings
+=======  ==========================================  ===============================
+func     ``clk`` 7.0 ns, ``hclk`` 20 ns,             ``scan_en`` 0, ``scan_mode`` 0
+         ``jtag_tck`` 100 ns
+shift    ``clk`` and ``hclk`` 40 ns,                 ``scan_en`` 1, ``scan_mode`` 1
+         ``jtag_tck`` 100 ns
+mbist    as func                                     lanes held, BIST engines
+                                                     driving the macros' BIST ports
+=======  ==========================================  ===============================
+
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on every clock in
+every mode, with 5% OCV derates at every corner.
+
+
+Test access
+===========
+
+Scan
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1``. The flow swaps the flops after the
+floorplan and stitches 24 chains by placement after the first global
+placement. Each chain stays in one clock domain and holds at most 400 flops,
+and none ends on a synchronizer's first stage. ``scan_mode`` bypasses the reset
+synchronizers, and ``scan_en`` drives the test enable of every clock gate
+(``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper). The TAP and the 1687
+network are not scanned.
+
+Memory BIST
+-----------
+
+Each lane has a March C- engine on ``clk`` that drives its five macros
+through their BIST ports in parallel. The elements are, with `D` the
+background pattern and `~D` its complement:
+
+#. ascending: write `D`
+#. ascending: read `D`, write `~D`
+#. ascending: read `~D`, write `D`
+#. descending: read `D`, write `~D`
+#. descending: read `~D`, write `D`
+#. ascending: read `D`
+
+One address counter runs over 0 to 255. The 64-word alignment macro takes part
+only at addresses below 64, so each macro is tested to its own depth in the
+same order. The read data are compared in the lane's stage-3 registers at the
+macro pins. A run takes 2,560 access cycles plus the drain and the enable
+guards, about 2,600 cycles.
+
+=================  =====================================
+``BACKGROUND``     `D`
+=================  =====================================
+0                  all zeros
+1                  ``0x5555...`` (bit 0 is 1)
+2                  ``0x3333...``
+3                  ``0x0F0F...``
+=================  =====================================
+
+A 32-bit macro takes the lower 32 bits of the pattern. Macro `k` of
+``MASK`` is: 0 alignment, 1 fit_curvature, 2 fit_phi, 3 momentum, 4 window. A
+masked macro gets no access but is switched to its BIST port with the others.
+
+Run sequence:
+
+#. The engine starts on a rising ``RUN`` (synchronized into ``clk``) that it
+   has seen low since the core reset ended. The run synchronizer flops reset
+   to 1, so their reset value can never count as that low. A start sets the
+   lane's hold bit and ``TABLES_INVALID``, clears ``DONE`` and the status, and
+   sets ``BUSY``.
+#. The engine waits until the lane has drained, then keeps both memory enables
+   low for one cycle, raises ``A_BIST_EN``, keeps both enables low for one more
+   cycle, and runs the six elements.
+#. It then keeps both enables low for one cycle, drops ``A_BIST_EN``, keeps
+   both enables low for one more cycle, and sets ``DONE`` with the status.
+   Every word of a tested macro then holds `D`.
+#. If ``RUN`` falls during a run (the host clears it, or a TAP reset), the
+   engine stops within six cycles through the same exit guard and leaves
+   ``DONE`` at 0.
+
+A failing read sets the macro's ``MACRO_FAIL`` bit. ``FAIL_ADDR`` holds the
+address of the first failing read. Hold and ``TABLES_INVALID`` stay set after
+the run, and only software clears them, after it has reloaded the tables.
+
+The TAP has BYPASS, IDCODE and the instruction ``MBIST`` that puts the 1687
+network between ``jtag_tdi`` and ``jtag_tdo``: one segment insertion bit (SIB)
+for each lane, each opening that lane's BIST register, as in "3D Test: You
+Tell Me and We'll Both Know" (A. Crouch, 2011), slides 22 and 23, "The
+Segment-Insertion-Bit (SIB)". The block's TAP is an embedded one: it has no
+boundary-scan register, since the chip's boundary register lies at chip
+level. The registers and the shift order are given in the interface
+specification.
+
+``RUN`` is synchronized into ``clk``. ``BUSY`` and ``DONE`` are synchronized
+back into ``jtag_tck``. The per-macro status and ``FAIL_ADDR`` are captured
+only when the synchronized ``DONE`` is 1, and read as 0 otherwise. The engine
+clears ``DONE`` within four ``clk`` cycles of the update of ``RUN``, which is
+well before the earliest next capture (two ``jtag_tck`` cycles later), so a
+capture never shows a stale ``DONE`` with changing status at ``jtag_tck`` up
+to 10 MHz.
+
+
+Sizes and margins
+=================
+
+Cell count
+----------
+
+The plan is 9,000 cells per lane and 6,000 shared, 33,000 in all. The lane
+count is fixed at three, the only value that gives the 15 SRAMs of the target.
+The trial synthesis count and the sizing decision are recorded in the run
+records.
+
+Each lane holds 13 multipliers: eight of 15 by 16 bits for the fit, one of 16
+by 16 bits for the momentum and four of 16 by 8 bits for the predicted bending
+angles. The operand widths are the exact widths of the arithmetic above.
+
+Area and utilization
+--------------------
+
+============================  ==================================  ==============
+Item                          Derivation                          Area (mm2)
+============================  ==================================  ==============
+Core                          2,100 x 1,750 um                    3.675
+Keep-out (south-east)         420 x 438 um                        0.184
+Core less keep-out                                                3.491
+256x64 macros                 6 x 784.48 x 118.78 um              0.559
+256x32 macros                 6 x 416.64 x 118.78 um              0.297
+64x64 macros                  3 x 784.48 x 64.36 um               0.151
+Macros                                                            1.007
+Cells at 53% utilization      0.53 x 3.491 - 1.007                0.843
+============================  ==================================  ==============
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+SRAM read slack
+---------------
+
+The macro gives read data 5.15 ns after its clock at the slow corner. With a
+flop at the pins (setup about 0.15 ns and 0.1 ns of wire), 0.21 ns of
+uncertainty and 5% derate on 5.4 ns, the slack is about
+``7.0 - 5.15 - 0.25 - 0.21 - 0.27 = 1.1 ns``. The macro clock pins may be
+clocked up to 0.3 ns early, since the address and data inputs have about 5 ns
+to spare.
+
+Scan chains
+-----------
+
+The latency table fixes about 2,300 flops a lane, so ``clk`` has about 7,800
+flops in 20 chains of at most 400, and ``hclk`` takes the other four. The
+trial synthesis recounts them.
+
+IR drop budget
+--------------
+
+The limit is a static drop of 24 mV (2% of 1.20 V) per rail at 1.25 times the
+virus power. The drop is linear in the current, so sign-off holds it as 1.6%
+(19.2 mV) at the virus power itself. A first estimate of the virus power is
+85 mW for the macros (about 50 pJ a read of a 256x64 macro at 143 MHz) and 70
+to 100 mW for the logic, at the typical corner. The drop is expected to peak
+in lane 2 above the keep-out, which only long straps reach, and in the
+channels where clock buffers crowd.
+
+
+Floorplan
+=========
+
+The core is about 2,100 by 1,750 um (1.2 to 1). The south-east corner, 420 by
+438 um, is kept out below TopMetal2 for the chip's process and temperature
+monitor. Each lane is a horizontal band, so its data moves west to east as the
+pipeline does. The macros stand in two rows per band with their pins (all on
+one long edge, Metal2) facing the lane's logic channel between them. The
+fit_curvature and fit_phi macros face each other at the same x, so the four
+station fields of both words lie above and below that station's multipliers.
+The alignment macro lies west of them and the window macro at the east end.
+
+========  ================================================================
+Row       Macros (x from the core's west edge, um)
+========  ================================================================
+A         alignment 0 to 784, fit_curvature 784 to 1,568
+B         momentum 367 to 784, fit_phi 784 to 1,568, window 1,568 to 1,985
+========  ================================================================
+
+=================  ===========================================
+y (um)             Content
+=================  ===========================================
+1,659 to 1,750     Shared AHB, register and TAP logic; north
+                   pins
+1,540 to 1,659     Lane 0 row B, pins down
+1,278 to 1,540     Lane 0 channel
+1,159 to 1,278     Lane 0 row A, pins up
+1,030 to 1,149     Lane 1 row A, pins down
+768 to 1,030       Lane 1 channel
+649 to 768         Lane 1 row B, pins up
+520 to 639         Lane 2 row B, pins down
+119 to 520         Lane 2 channel
+0 to 119           Lane 2 row A, pins up
+=================  ===========================================
+
+Lanes 0 and 2 are mirrored, so that rows of one kind stand back to back.
+Metal2 and Metal4 are blocked over every macro, so north-south wiring uses the
+gaps that this leaves. The link pins sit on the west edge at the height of
+their lane's channel, and the result pins likewise on the east edge (lane 2
+between y 437 and 520). AHB, JTAG and scan pins are on the north edge.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
+(also across each macro, to tie its Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins), TopMetal1 straps north to south and TopMetal2 straps east to
+west. Only TopMetal2 crosses the keep-out. Each rail enters at five TopMetal2
+taps from the chip ring, three on the north edge (near x 350, 1,050 and
+1,750) and two on the south edge west of the keep-out (near x 420 and 1,260).
+These are the only power sources in sign-off.
+
+Clock tree
+----------
+
+``clk`` reaches about 7,800 flops and 30 macro clock pins (``A_CLK`` and
+``A_BIST_CLK`` of each macro). The targets at the slow corner are an
+insertion delay of 3.0 ns or less and a skew of 0.6 ns or less over all
+sinks, the macro pins included, with the fanout limit of 8 on clock nets too.
+The registers on the port paths of each clock lie within 300 ps of their mean
+arrival, so the tree balances the west link registers against the east result
+registers, 2,000 um apart. Port budgets count from that mean arrival.
