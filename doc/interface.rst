@@ -149,18 +149,18 @@ used, so a burst is served beat by beat.
 Register map
 ============
 
-=================  ============  =====  ====================================
-Address            Register      Clock  Access
-=================  ============  =====  ====================================
-``0x0000``         ``ID``        hclk   RO, ``0x4D524631``
-``0x0004``         ``STATUS``    hclk   RO
-``0x0100 + 0x20L`` ``LANE_CTRL`` clk    RW, lane `L` (0 to 2)
-``0x0104 + 0x20L`` ``BEAMSPOT``  clk    RW
-``0x0108 + 0x20L`` ``SECTOR``    clk    RW
-``0x010C + 0x20L`` ``DROP_COUNT`` clk   RO; a write clears it
-``0x0180 + 4s``    ``LEVER``     clk    RW, station `s` (0 to 3), shared
-``0x4000 + 0x4000L``  tables     clk    Lane `L`, below
-=================  ============  =====  ====================================
+======================  ==============  =====  ====================================
+Address                 Register        Clock  Access
+======================  ==============  =====  ====================================
+``0x0000``              ``ID``          hclk   RO, ``0x4D524631``
+``0x0004``              ``STATUS``      hclk   RO
+``0x0100 + 0x20L``      ``LANE_CTRL``   clk    RW, lane `L` (0 to 2)
+``0x0104 + 0x20L``      ``BEAMSPOT``    clk    RW
+``0x0108 + 0x20L``      ``SECTOR``      clk    RW
+``0x010C + 0x20L``      ``DROP_COUNT``  clk    RO; a write clears it
+``0x0180 + 4s``         ``LEVER``       clk    RW, station `s` (0 to 3), shared
+``0x4000 + 0x4000L``    tables          clk    Lane `L`, below
+======================  ==============  =====  ====================================
 
 ``STATUS``
     Bit 0, ``CORE_RESET``: the core reset flag. Other bits read 0.

@@ -141,24 +141,24 @@ macro output is therefore registered with no logic in between, by flops
 placed at its pins. No stage holds more than one multiply, one carry-propagate
 add or one macro access.
 
-====  ========================================================================
-Edge  Stage
-====  ========================================================================
-1     Link port registers
-2     Lane input registers; the alignment, fit and momentum tables take their
-      addresses from the link port registers
-3     Table outputs registered at the macro pins
-4     Aligned positions and bending angles, beamspot subtracted
-5     Wire stage: aligned values move east to the multipliers
-6, 7  Station products, each multiply split over two stages
-8     Curvature and vertex phi sums
-9, 10 Momentum and the predicted bending angles, two stages; the momentum bin
-      addresses the window table at edge 10
-11    Window word registered at the macro pins; residuals registered
-12    Window compare, pass mask and count
-13    Result word in the output formatter
-14    East port registers
-====  ========================================================================
+======  ======================================================================
+Edge    Stage
+======  ======================================================================
+1       Link port registers
+2       Lane input registers; the alignment, fit and momentum tables take
+        their addresses from the link port registers
+3       Table outputs registered at the macro pins
+4       Aligned positions and bending angles, beamspot subtracted
+5       Wire stage: aligned values move east to the multipliers
+6, 7    Station products, each multiply split over two stages
+8       Curvature and vertex phi sums
+9, 10   Momentum and the predicted bending angles, two stages; the momentum
+        bin addresses the window table at edge 10
+11      Window word registered at the macro pins; residuals registered
+12      Window compare, pass mask and count
+13      Result word in the output formatter
+14      East port registers
+======  ======================================================================
 
 A candidate sampled at rising edge `n` leaves the east port registers at edge
 ``n + 13``: the result is on the port from just after edge ``n + 13`` until

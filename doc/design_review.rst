@@ -1,0 +1,103 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it, working concrete cases through it. A second review of the plan worked
+further cases through the resets, the handshake and the BIST start. Each
+finding below holds for the plan as it stood, and the specification now
+carries the fix. The last column names the bench run (``+test=NAME``) or the
+flow run that covers it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``hresetn`` asserts while the core is taking a table write request; the bundle clears under the core's sampling and a wrong word is written into a held lane's table
+     - high
+     - Request address, data and write flag sit in ``hclk`` registers with no reset that change only while request and acknowledge are both low. An access cut by an AHB reset may complete, and the specification says so.
+     - ``test=resets``
+   * - DR-2
+     - A BIST run on a lane that software has not held ends with every word at the background and the lane refits live candidates with it; candidates in flight read their window table after ``A_BIST_EN`` rises; a table write during the run gets OKAY and is lost
+     - high
+     - A run sets hold and ``TABLES_INVALID``; only software clears them. The engine waits for the drain and guards every change of ``A_BIST_EN`` with one idle cycle on either side. Table accesses during a run end with ERROR.
+     - ``test=bist``
+   * - DR-3
+     - With two lanes, the alignment table has no sector in its address and the links carry no slot marker, so sectors mix
+     - high at two lanes
+     - The lane count is fixed at three, the only value that gives the 15 SRAMs of the target.    r
+     - trial synthesis ecord
+   * - DR-4
+     - A core reset clears the acknowledge of a write that took effect (ERROR for a changed word); a 15 ns pulse between ``hclk`` edges hangs the bus; an asynchronous reset moves SRAM pins inside their setup window
+     - high
+     - A core reset sets an ``hclk`` flag asynchronously that aborts the pending transfer with ERROR and drops the request. SRAM enable flops are reset synchronously. An access cut by a reset may or may not take effect.
+     - ``test=resets``
+   * - DR-5
+     - Sixteen scan chains of 400 flops cannot hold the 7,800 ``clk`` flops and the ``hclk`` flops
+     - medium
+     - 24 chains, each in one clock domain, none over 400 flops
+     - scan check in the flow
+   * - DR-6
+     - A beamspot write between edges 4 and 8 gives a candidate a vertex phi off by the change
+     - high
+     - The value is taken at edge 4 and carried with the candidate
+     - ``test=beamspot``
+   * - DR-7
+     - East output budget against 3.0 ns of insertion delay
+     - rejected
+     - Port budgets count from the mean clock arrival at the port registers, so the insertion delay cancels; the port registers of each clock must lie within 300 ps of their mean arrival
+     - placed and routed timing
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - ``hresetn`` released through a synchronizer     h leaves the slave in reset for the first address phase, which is then lost but answered OKAY; the TAP likewise ignores its first two TCK edges
+     - igh      `
+     - `hresetn`` is released synchronously to         ` ``hclk`` by the system and resets the slave directly, with recovery and removal timed. The TAP is reset directly by ``jtag_trst_n``.
+     - `test=resets``
+   * - SR-2
+     - A core reset with ``RUN`` left at 1 restarts a March run that overwrites good tables
+     - high
+     - The engine starts only on a rise of the synchronized ``RUN`` seen low since core reset; the synchronizer resets to 1.
+     - ``test=bist``
+   * - SR-3
+     - An asynchronous core reset in the setup window of synchronously reset address flops sends a write to a wrong entry
+     - high
+     - Address, data and mask flops have no reset; enable and address-select flops reset from a core reset whose assertion is synchronized to ``clk`` (``rst_sram_n``).
+     - reset rules in the RTL; timing of the synchronous reset
+   * - SR-4
+     - Software clears hold while BIST owns the memories; the lane refits with March data and stays released
+     - high
+     - A ``LANE_CTRL`` write during a run, or one that clears hold while ``TABLES_INVALID`` is set, ends with ERROR. A BIST start wins a same-cycle collision.
+     - ``test=bist``, ``test=errors``
+   * - SR-5
+     - A core reset just before the ``hclk`` side samples returned data gives zeros with OKAY
+     - medium
+     - Returned data and error status sit in ``clk`` registers with no reset that change only while the acknowledge is low.
+     - ``test=resets``
+   * - SR-6
+     - The state of hold and ``TABLES_INVALID`` after a core reset is not defined
+     - medium
+     - A core reset sets hold and ``TABLES_INVALID`` for every lane.
+     - ``test=resets``
+
