@@ -150,11 +150,14 @@ Edge    Stage
 3       Table outputs registered at the macro pins
 4       Aligned positions and bending angles, beamspot subtracted
 5       Wire stage: aligned values move east to the multipliers
-6, 7    Station products, each multiply split over two stages
-8       Curvature and vertex phi sums
-9, 10   Momentum and the predicted bending angles, two stages; the momentum
-        bin addresses the window table at edge 10
-11      Window word registered at the macro pins; residuals registered
+6       Partial products of the fit (each weight split into its low and high
+        byte)
+7       Products completed and summed; curvature and vertex phi clamped; the
+        lever arms taken into the lane
+8       Partial products of the momentum and of the predicted bending angles
+9       q/pT, momentum bin and residuals
+10      The window table takes its address from the momentum bin
+11      Window word registered at the macro pins
 12      Window compare, pass mask and count
 13      Result word in the output formatter
 14      East port registers
@@ -327,8 +330,8 @@ background pattern and `~D` its complement:
 
 One address counter runs over 0 to 255. The 64-word alignment macro takes part
 only at addresses below 64, so each macro is tested to its own depth in the
-same order. The read data are compared in the lane's stage-3 registers at the
-macro pins. A run takes 2,560 access cycles plus the drain and the enable
+same order. The read data are compared in the registers at the macro pins
+(stage 3, and stage 11 for the window table). A run takes 2,560 access cycles plus the drain and the enable
 guards, about 2,600 cycles.
 
 =================  =====================================
