@@ -193,7 +193,8 @@ Address                 Register        Clock  Access
 
 ``DROP_COUNT``
     Bits 15:0, candidates dropped while the lane was held; it stops at
-    ``0xFFFF``. Reset 0. A write of any value clears it.
+    ``0xFFFF``. Reset 0. A write of any value clears it. A drop in the
+    cycle of the clear counts, so the register then reads 1.
 
 ``LEVER``
     Bits 7:0, the lever arm of station `s`, unsigned; reset 0. Shared by
@@ -221,7 +222,9 @@ Offset               Table          Words    Entry address
 Other offsets in the window end with ERROR. For the 64-bit tables, offset bit
 2 selects the half: 0 is bits 31:0 and 1 is bits 63:32. A write of the low
 half goes to the staging register of the table-load unit and leaves the
-macro unchanged. A write of the upper half writes the whole entry, with the
+macro unchanged. It passes through the core like every table access, so it
+is refused with ERROR, leaving the staging register unchanged, under the same
+conditions, but it does not wait for the drain. A write of the upper half writes the whole entry, with the
 last low half staged to any 64-bit table. A read of either half returns that
 half of the entry. The staging register has no reset.
 
@@ -267,7 +270,9 @@ BIST register
 
 28 bits, bit 0 nearest ``jtag_tdo``. In Capture-DR the control bits capture
 their current value and the status bits the lane's status. In Update-DR, with
-the segment inserted, the control bits take the shifted value.
+the segment inserted, the control bits take the shifted value. As in IEEE
+1149.1, the instruction register, the SIB bits and the control bits update on
+the falling edge of ``jtag_tck`` in Update-IR or Update-DR.
 
 =======  ================  ======================================================
 Bits     Field             Description

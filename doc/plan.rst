@@ -218,7 +218,9 @@ No reset may move a macro's pins inside its setup window:
 * The address, data and mask flops that reach macro pins have no reset.
 * The flops that drive macro enables and write enables, and every flop that
   selects an address source, are reset synchronously from a core reset whose
-  assertion is also synchronized to ``clk`` (``rst_sram_n`` below).
+  assertion is also synchronized to ``clk`` (``rst_sram_n`` below). The hold
+  bits and the link valid flops are among them, since they gate the enables
+  of the stage-2 reads.
 * An access cut by a reset of either domain may or may not take effect. No
   other entry changes.
 
@@ -380,10 +382,11 @@ specification.
 ``RUN`` is synchronized into ``clk``. ``BUSY`` and ``DONE`` are synchronized
 back into ``jtag_tck``. The per-macro status and ``FAIL_ADDR`` are captured
 only when the synchronized ``DONE`` is 1, and read as 0 otherwise. The engine
-clears ``DONE`` within four ``clk`` cycles of the update of ``RUN``, which is
-well before the earliest next capture (two ``jtag_tck`` cycles later), so a
-capture never shows a stale ``DONE`` with changing status at ``jtag_tck`` up
-to 10 MHz.
+clears ``DONE`` within four ``clk`` cycles of the update of ``RUN``. The update
+takes place on the falling edge of ``jtag_tck`` in Update-DR, and the
+earliest next capture is two and a half ``jtag_tck`` cycles later, after the
+synchronized ``DONE`` has fallen. A capture therefore never shows a stale
+``DONE`` with changing status at ``jtag_tck`` up to 10 MHz.
 
 
 Sizes and margins
