@@ -1,0 +1,18 @@
+# Layout constraints of muon_refit
+
+# Set the functional periods
+set mode func
+set core_period 7.0
+set ahb_period 20.0
+set tck_period 100.0
+set constraints_folder [file dirname [info script]]
+source [file join $constraints_folder clocks.sdc]
+
+# Hold the test mode low, as in functional use; the shift enable stays free so that shift paths get hold repair
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $constraints_folder ports.sdc]
+source [file join $constraints_folder crossings.sdc]
+
+# Keep slews short, so that repair buffers long wires; sign-off holds the library's limits
+set_max_transition 0.75 [current_design]
