@@ -1,0 +1,93 @@
+#!/bin/bash
+# Equivalence of a layout netlist with the RTL
+
+set -euo pipefail
+netlist=$1
+stages=$2
+work=$3
+rtl_files=$4
+macros=$5
+threads=$6
+top=muon_refit
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells_library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Work in the real folder, since the checker refuses paths through links and inputs beside its job
+mkdir -p "$work/inputs"
+work=$(readlink -f "$work")
+stages=$(readlink -f "$stages")
+root=$PWD
+
+# Write the reference without the scan outputs, which the RTL ties low and layout rewires
+echo "equivalence: writing the reference of $top"
+libraries=(--lib "$cells_library")
+liberty_files="'$cells_library'"
+for macro in $macros; do
+    libraries+=(--lib "$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+    liberty_files+=", '$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib'"
+done
+gatesyn ref --top $top "${libraries[@]}" --remove-port scan_out \
+    --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" $rtl_files > "$work/reference.log" 2>&1 \
+    || { tail -20 "$work/reference.log"; exit 1; }
+echo "equivalence: reference findings: $(cut -f1 -d' ' "$work/inputs/findings.txt" | sort | uniq -c | tr '\n' ' ')"
+
+# Let an x of the RTL take any value where the findings show one, as a read past an array's end
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/inputs/findings.txt"; then
+    golden_x=dont_care
+    echo "equivalence: the reference holds x, so the check takes it as any value"
+fi
+
+# Copy the netlist without the scan outputs
+echo "equivalence: copying $netlist without the scan outputs"
+python3 - "$root/$netlist" "$work/inputs/netlist.v" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+header_end = text.index(";")
+header = re.sub(r",\s*scan_out\b", "", text[:header_end])
+body = text[header_end:]
+body = re.sub(r"\n\s*output \[23:0\] scan_out;", "", body)
+body, assigned = re.subn(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", body)
+body, driven = re.subn(r"\bscan_out\[", "scan_out_removed[", body)
+body = ";\n wire [23:0] scan_out_removed" + body
+if re.search(r"\bscan_out\b", header + body):
+    sys.exit("equivalence: scan_out still named in the netlist copy")
+open(sys.argv[2], "w").write(header + body)
+print(f"equivalence: {assigned + driven} scan outputs taken off")
+EOF
+
+# Write the job: every clock listed, scan held off, and the crossings left to the timing checks
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: $top
+verilog_design2_top: $top
+liberty_files: [$liberty_files]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: [clk, hclk, jtag_tck]
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_n: 0, hresetn: 0, jtag_trst_n: 0}
+reset_cycles: 4
+hints: ['$stages']
+threads: $threads
+budget_wall_s: 3000
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+# Prove; only a proof passes
+echo "equivalence: proving, log in $work/eqcheck.log"
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+if [ $status -ne 0 ]; then
+    echo "equivalence: FAIL, eqcheck ended with $status"
+    exit 1
+fi
+echo "equivalence: proved"
