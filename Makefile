@@ -1,0 +1,55 @@
+# Build of muon_refit
+
+TOP = muon_refit
+THREADS ?= 8
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+SYNTH_SDC = constraints/func.sdc
+
+include tools/tools.mk
+
+.PHONY: synth floorplan global_place place check_flow layout_image FORCE
+.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
+.SECONDEXPANSION:
+
+synth: $(SYNTH_DIR)/$(TOP).v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+global_place: $(FLOW_DIR)/3_global.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# Check the placement, whose scan chains are stitched, and prove its netlist against the RTL
+check_flow: $(FLOW_DIR)/3_place.checked $(FLOW_DIR)/3_place.equivalent
+	scripts/check_floorplan $(FLOW_DIR)/3_place.def
+
+# Draw the placement for the documents
+layout_image: $(FLOW_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_place.def LAYOUT_IMAGE=doc/images/placed.png \
+	    openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1
+
+# Stages and their inputs beside the database of the stage before
+FLOW_FILES = flow/settings.tcl flow/views.tcl flow/design.tcl flow/geometry.tcl $(CONSTRAINTS)
+STAGE_INPUT_2_floorplan = $(SYNTH_DIR)/$(TOP).v
+STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
+STAGE_FILES_2_floorplan = flow/scan.tcl flow/scan_swap.tcl flow/power_grid.tcl
+STAGE_INPUT_3_global = $(FLOW_DIR)/2_floorplan.odb
+STAGE_SCRIPT_3_global = flow/global_place.tcl
+STAGE_INPUT_3_place = $(FLOW_DIR)/3_global.odb
+STAGE_SCRIPT_3_place = flow/place.tcl
+STAGE_FILES_3_place = flow/scan.tcl flow/scan_stitch.tcl
+
+# Hash each step's inputs; the hash file changes only when their content does, so a step reruns
+# on a change of content and not of a file's date
+define hash_files
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha256=) changed"; fi
+endef
+
+$(SYNTH_DIR)/synth.sha256: FORCE
+	$(call hash_files,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS))
+
+$(FLOW_DIR)/%.sha256: FORCE | $$(STAGE_INPUT_$$*)
+	$(call hash_files,$(STAGE_INPUT_$*) $(STAGE_SCRIPT_$*) $(STAGE_FILES_$*) $(FLOW_FILES))

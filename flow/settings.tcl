@@ -1,0 +1,98 @@
+# Layout settings of muon_refit
+
+# Design and views
+set top muon_refit
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# Cells that layout must not add or size into: the scan flop keeps its one size, since resizing it
+# to sg13g2_sdfrbpq_2 left its scan input open; clock gates and latches are placed by the RTL alone
+set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+
+# Floorplan: 4,375 sites by 463 rows give the planned 2,100 by 1,750 um core
+set core_sites 4375
+set core_rows 463
+set core_margin_x [expr {21 * $site_width}]
+set core_margin_y [expr {3 * $row_height}]
+
+# Floorplan: keep-out for the process and temperature monitor, from the core's south-east corner
+set keepout_width 420.0
+set keepout_height 438.0
+set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1}
+
+# Floorplan: lanes, north to south, as channel edges and the row whose pins face the channel from above
+set lanes {
+    0 {channel {1278 1540} above B below A band {1154 1659}}
+    1 {channel {768 1030} above A below B band {644 1154}}
+    2 {channel {119 520} above B below A band {0 644}}
+}
+
+# Floorplan: west and east ends of every lane region, in um from the core's west edge
+set lane_region_x {120 1960}
+
+# Floorplan: macros by table, as row and west edge in um from the core's west edge, abutting on the site grid
+set tables {
+    u_align_table {row A west 0}
+    u_curv_table {row A west 784.8}
+    u_mom_table {row B west 368.16}
+    u_phi_table {row B west 784.8}
+    u_win_table {row B west 1569.6}
+}
+
+# Floorplan: halo kept free of cells around every macro, in um
+set macro_halo 4.0
+
+# Floorplan: north-south gaps where the channels open, as x and y ranges in core um, held to a low cell density
+set channel_mouths {
+    {0 367 1540 1659}
+    {1985 2100 1540 1659}
+    {1568 2100 1149 1278}
+    {0 367 639 768}
+    {1985 2100 639 768}
+    {1568 1680 0 119}
+}
+set channel_mouth_density 30
+
+# Floorplan: pin layers and the north edge's pin order, west to east
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set north_pins {
+    {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp} {300 1300}
+    {jtag_*} {1350 1450}
+    {scan_en scan_mode scan_in* scan_out*} {1500 2000}
+}
+set west_clock_pins {{clk rst_n} {880 920}}
+set result_window_lane2 {437 520}
+
+# Power grid: rails, straps and the taps where each rail enters from the chip ring
+set rail_width 0.44
+set topmetal1_strap {width 4.0 pitch 75.0 offset 20.0}
+set topmetal2_strap {width 5.0 pitch 75.0 offset 10.0}
+set macro_strap {width 2.0 pitch 20.0 offset 5.0}
+set taps_north {350 1050 1750}
+set taps_south {420 1260}
+set tap_length 20.0
+
+# Scan: chains by clock, each at most this long; clk has some 8,100 registers and hclk under 400
+set scan_chains {clk {0 22} hclk {23 23}}
+set scan_flop sg13g2_sdfrbpq_1
+set scan_flop_from sg13g2_dfrbpq_1
+set scan_chain_limit 400
+set scan_strip_height [expr {8 * $row_height}]
+
+# Routing: signal layers, Metal1 left to pin access inside the cells
+set signal_layers Metal2-Metal5
+
+# Placement: target density and the layers' capacity kept for wiring
+set place_density 0.62
+set placement_threads $env(THREADS)
+
+# Timing: slow corner
+set slow_libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+    lappend slow_libraries $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
