@@ -34,8 +34,8 @@ First review
    * - DR-3
      - With two lanes, the alignment table has no sector in its address and the links carry no slot marker, so sectors mix
      - high at two lanes
-     - The lane count is fixed at three, the only value that gives the 15 SRAMs of the target.    r
-     - trial synthesis ecord
+     - The lane count is fixed at three, the only value that gives the 15 SRAMs of the target.
+     - trial synthesis record
    * - DR-4
      - A core reset clears the acknowledge of a write that took effect (ERROR for a changed word); a 15 ns pulse between ``hclk`` edges hangs the bus; an asynchronous reset moves SRAM pins inside their setup window
      - high
@@ -71,10 +71,10 @@ Second review
      - Fix
      - Covered by
    * - SR-1
-     - ``hresetn`` released through a synchronizer     h leaves the slave in reset for the first address phase, which is then lost but answered OKAY; the TAP likewise ignores its first two TCK edges
-     - igh      `
-     - `hresetn`` is released synchronously to         ` ``hclk`` by the system and resets the slave directly, with recovery and removal timed. The TAP is reset directly by ``jtag_trst_n``.
-     - `test=resets``
+     - ``hresetn`` released through a synchronizer leaves the slave in reset for the first address phase, which is then lost but answered OKAY. The TAP likewise ignores its first two TCK edges.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk`` by the system and resets the slave directly, with recovery and removal timed. The TAP is reset directly by ``jtag_trst_n``.
+     - ``test=resets``
    * - SR-2
      - A core reset with ``RUN`` left at 1 restarts a March run that overwrites good tables
      - high

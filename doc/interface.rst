@@ -4,7 +4,7 @@ Muon segment refit block: the interface
 
 This is what you see at the ports and registers of ``muon_refit``, with the
 outcome wherever requests meet on one address or resource. The function, the
-pipeline and the table formats are in the design plan (``doc/plan.rst``).
+pipeline and the table formats are in the design plan.
 
 
 Ports

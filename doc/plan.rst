@@ -12,9 +12,8 @@ block is implemented flat in IHP SG13G2 at 143 MHz (7.0 ns) as one sign-off
 level.
 
 This document is the specification. The ports and registers, and the outcome
-wherever requests meet, are given in the interface specification
-(``doc/interface.rst``). The design review's findings are in
-``doc/design_review.rst``.
+wherever requests meet, are given in the interface specification. The design
+review's findings are in the design review table.
 
 
 Function
