@@ -43,3 +43,49 @@ reason = "scan chains are stitched after the first global placement"
 
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.u_ahb_slave.request", "u_ahb_registers.u_core_registers.acknowledge", "u_lane*.u_bist.done", "u_lane*.u_bist.running"]
+reason = "the register handshake's request and acknowledge and each engine's busy and done flags are single bits, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_tdr*.control"]
+to = ["u_lane*.u_bist.u_run_sync.stage1"]
+reason = "RUN of the BIST data register enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_tdr*.control"]
+to = ["u_lane*.u_bist.background_taken", "u_lane*.u_bist.mask_taken"]
+reason = "background and mask are taken only on the start that the synchronized RUN gives, and the host holds them while RUN is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.u_bist.fail_address", "u_lane*.u_bist.macro_done", "u_lane*.u_bist.macro_fail"]
+to = ["u_bist_tdr*.shift_register"]
+reason = "the engine holds its status while done is set, and the TCK side captures it only through the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.u_ahb_slave.request_addr", "u_ahb_registers.u_ahb_slave.request_data", "u_ahb_registers.u_ahb_slave.request_write"]
+reason = "the request payload changes only while request and acknowledge are both low, and the core reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.u_core_registers.response_data", "u_ahb_registers.u_core_registers.response_error"]
+reason = "the response changes only while acknowledge is low, and the AHB side reads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ahb_registers.u_ahb_slave.core_reset_flag"]
+reason = "the AHB side's core reset flag is set by the pin itself, so a pulse shorter than an hclk period is never missed. Its D input is 1 whenever the set is released, because only the synchronized end of the core reset clears it, so the release cannot make it metastable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain that it resets"
