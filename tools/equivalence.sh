@@ -57,7 +57,9 @@ open(sys.argv[2], "w").write(header + body)
 print(f"equivalence: {assigned + driven} scan outputs taken off")
 EOF
 
-# Write the job: every clock listed, scan held off, and the crossings left to the timing checks
+# Write the job: every clock listed, scan held off, and the crossings left to the timing checks.
+# The proof of the placed netlist takes under a minute, so ten minutes is ample and a longer run
+# fails, as CI's whole run has about twenty.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -75,7 +77,7 @@ reset: {rst_n: 0, hresetn: 0, jtag_trst_n: 0}
 reset_cycles: 4
 hints: ['$stages']
 threads: $threads
-budget_wall_s: 3000
+budget_wall_s: 600
 report_json: report.json
 log_file: eqcheck.log
 EOF

@@ -31,6 +31,13 @@ $(FLOW_DIR)/%.checked: $(FLOW_DIR)/%.odb flow/checks.tcl
 	@grep "^checks:" $(FLOW_DIR)/$*.checks.log
 	@touch $@
 
+# Checks of a layout stage's database with planted faults, which pass only if each fault fails
+$(FLOW_DIR)/%.damage_checked: $(FLOW_DIR)/%.odb flow/checks.tcl
+	STAGE_INPUT=$(FLOW_DIR)/$*.odb THREADS=$(THREADS) CHECKS_DAMAGE=1 \
+	    $(LAYPNR) -exit flow/checks.tcl > $(FLOW_DIR)/$*.damage_checks.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.damage_checks.log; exit 1; }
+	@grep "^checks: the damaged" $(FLOW_DIR)/$*.damage_checks.log
+	@touch $@
+
 # Equivalence of a layout stage's netlist with the RTL
 $(FLOW_DIR)/%.equivalent: $(FLOW_DIR)/%.odb $(SYNTH_DIR)/$(TOP).v tools/equivalence.sh
 	tools/equivalence.sh $(FLOW_DIR)/$*.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equivalence_$* "$(RTL_FILES)" "$(MACROS)" $(THREADS)
