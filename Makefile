@@ -1,7 +1,7 @@
 # Build of muon_refit
 
 TOP = muon_refit
-THREADS ?= 8
+THREADS ?= 4
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
@@ -20,14 +20,18 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 global_place: $(FLOW_DIR)/3_global.odb
 place: $(FLOW_DIR)/3_place.odb
 
-# Check the placement, whose scan chains are stitched, and prove its netlist against the RTL
-check_flow: $(FLOW_DIR)/3_place.checked $(FLOW_DIR)/3_place.equivalent
+# Check the placement, whose scan chains are stitched, and prove its netlist against the RTL; each
+# check is also run on a damaged copy, on which it must fail
+check_flow: $(FLOW_DIR)/3_place.checked $(FLOW_DIR)/3_place.damage_checked $(FLOW_DIR)/3_place.equivalent
 	scripts/check_floorplan $(FLOW_DIR)/3_place.def
+	scripts/check_floorplan --damage $(FLOW_DIR)/3_place.def
 
 # Draw the placement for the documents
 layout_image: $(FLOW_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_place.def LAYOUT_IMAGE=doc/images/placed.png \
-	    openroad -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_place.def LAYOUT_IMAGE=doc/images/placed.png THREADS=$(THREADS) \
+	    timeout 600 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
+	@grep "^layout picture" $(FLOW_DIR)/layout_image.log
 
 # Stages and their inputs beside the database of the stage before
 FLOW_FILES = flow/settings.tcl flow/views.tcl flow/design.tcl flow/geometry.tcl $(CONSTRAINTS)

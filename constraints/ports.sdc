@@ -12,23 +12,25 @@ set core_outside [at_mean_arrival clk]
 set ahb_outside [at_mean_arrival hclk]
 set tck_outside [at_mean_arrival jtag_tck]
 
-# Use the interface budgets in use, or 40% of the period in shift mode
+# Use the interface budgets in use, or 40% of the period from a zero minimum in shift mode
 if {$mode eq "shift"} {
     set link_input [expr {0.4 * $core_period}]
     set result_output [expr {0.4 * $core_period}]
     set ahb_input [expr {0.4 * $ahb_period}]
     set ahb_output [expr {0.4 * $ahb_period}]
+    set input_minimum 0.0
 } else {
     set link_input 2.8
     set result_output 3.5
     set ahb_input 9.0
     set ahb_output 9.0
+    set input_minimum 0.1
 }
 
 # Sector links, west
 set link_ports [get_ports {link*_valid link*_data[*]}]
 set_input_delay {*}$core_outside -max $link_input $link_ports
-set_input_delay {*}$core_outside -min 0.1 $link_ports
+set_input_delay {*}$core_outside -min $input_minimum $link_ports
 
 # Core reset, west
 set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports rst_n]
@@ -43,7 +45,7 @@ set_output_delay {*}$core_outside -min 0.0 $result_ports
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
 set_input_delay {*}$ahb_outside -max $ahb_input $ahb_inputs
-set_input_delay {*}$ahb_outside -min 0.1 $ahb_inputs
+set_input_delay {*}$ahb_outside -min $input_minimum $ahb_inputs
 set_output_delay {*}$ahb_outside -max $ahb_output $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 

@@ -7,6 +7,13 @@ read_db $env(STAGE_INPUT)
 source $flow/geometry.tcl
 set failures {}
 
+# Plant one fault of each kind when asked, to show that each check fails on it
+set damaged [expr {[info exists env(CHECKS_DAMAGE)] && $env(CHECKS_DAMAGE) eq "1"}]
+set planted {}
+if {$damaged} {
+    puts "checks: planting faults in the database read, which is not written back"
+}
+
 # Make every object query of the constraints fail loudly when it matches nothing
 set unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
@@ -20,6 +27,10 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     }]
 }
 read_sdc constraints/flow.sdc
+if {$damaged} {
+    catch {set_input_delay 1.0 -clock clk [get_ports link9_valid]}
+    lappend planted "constraint matches nothing"
+}
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     rename $query {}
     rename checked_$query $query
@@ -30,6 +41,11 @@ foreach entry $unmatched {
 puts "checks: [llength $unmatched] constraint queries match nothing"
 
 # Find endpoints that no constraint reaches
+if {$damaged} {
+    set register [get_name [lindex [get_cells -filter "ref_name == $scan_flop" u_lane1/*] 0]]
+    [[$block findInst $register] findITerm CLK] disconnect
+    lappend planted "unconstrained endpoint: $register/D"
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
@@ -44,6 +60,12 @@ set grid [$tech getManufacturingGrid]
 set core [shape_box [$block getCoreArea]]
 set keepout_dbu [dbu_box [list [expr {$core_margin_x + $core_sites * $site_width - $keepout_width}] 0 1e6 [expr {$core_margin_y + $keepout_height}]]]
 set macros [macro_instances]
+if {$damaged} {
+    set turned [lindex $macros 0]
+    $turned setPlacementStatus PLACED
+    $turned setOrient MY
+    lappend planted "macro [$turned getName] is not fixed" "macro [$turned getName] stands in orientation MY"
+}
 foreach inst $macros {
     set name [$inst getName]
     set box [box_of $inst]
@@ -73,6 +95,11 @@ foreach inst $macros {
 puts "checks: [llength $macros] macros checked"
 
 # Find supply pins left open or joined to a signal net
+if {$damaged} {
+    set cell [$block findInst [get_name [lindex [get_cells -filter "ref_name == $scan_flop" u_lane2/*] 0]]]
+    [$cell findITerm VDD] disconnect
+    lappend planted "supply pin [$cell getName]/VDD"
+}
 set supply_pins 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -100,7 +127,21 @@ puts "checks: grids of VDD and VSS checked"
 foreach failure [lrange $failures 0 49] {
     puts "checks: FAIL $failure"
 }
-if {[llength $failures] > 0} {
+
+# Pass a damaged run only if a failure names each planted fault
+if {$damaged} {
+    set unseen {}
+    foreach fault $planted {
+        if {[llength [lmap failure $failures { if {[string first $fault $failure] == 0} { set failure } else { continue } }]] == 0} {
+            lappend unseen $fault
+        }
+    }
+    if {[llength $unseen] > 0} {
+        error "checks: faults of the damaged database went unseen: $unseen"
+    }
+    puts "checks: the damaged database failed as it should, on each of its [llength $planted] faults"
+} elseif {[llength $failures] > 0} {
     error "checks: [llength $failures] failures"
+} else {
+    puts "checks: all passed"
 }
-puts "checks: all passed"

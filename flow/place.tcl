@@ -37,14 +37,45 @@ puts "place: legal"
 
 # Report timing at the slow corner
 estimate_parasitics -placement
-report_worst_slack -max > $reports/worst_slack.rpt
-report_tns > $reports/tns.rpt
+report_worst_slack -max -digits 3 > $reports/worst_slack.rpt
+report_worst_slack -min -digits 3 > $reports/worst_hold.rpt
+report_tns -digits 3 > $reports/tns.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_design_area > $reports/area.rpt
-report_worst_slack -max
-report_tns
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Report the functional mode, with the shift enable held low as in the functional constraints
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 3 > $reports/func_worst_slack.rpt
+report_worst_slack -min -digits 3 > $reports/func_worst_hold.rpt
+report_tns -digits 3 > $reports/func_tns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/func_setup.rpt
+puts "place: functional mode"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Free the shift enable again, so that nothing saved holds it and later stages repair shift paths too
+unset_case_analysis [get_ports scan_en]
+
+# Count the cells and their area, macros apart
+set cell_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        incr cell_count
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+    }
+}
+set summary [open $reports/cells.rpt w]
+puts $summary [format "cells %d\ncell area %.0f um2" $cell_count $cell_area]
+close $summary
+puts [format "place: %d cells, %.0f um2 of cell area" $cell_count $cell_area]
 
 # Save the placement, and the netlist for the equivalence check
 write_db $env(STAGE_OUTPUT).odb

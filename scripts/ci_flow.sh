@@ -3,21 +3,42 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
-threads=${THREADS:-8}
 
-# Build from synthesis through placement, each stage only if its inputs changed
-echo "ci_flow: synthesis and layout through placement, $threads threads"
-make THREADS=$threads place
+# Pin the threads of every layout run and of the equivalence check
+threads=4
+placed=build/flow/3_place
 
-# Check constraints, macros and supplies, the floorplan and scan targets, and equivalence
-echo "ci_flow: checks of the placement"
-make THREADS=$threads check_flow
+# Run one part and report its time; stop at the first that fails
+run_part() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci_flow: $name"
+    if ! "$@"; then
+        echo "ci_flow: FAIL in $name after $((SECONDS - start)) s"
+        exit 1
+    fi
+    echo "ci_flow: $name took $((SECONDS - start)) s"
+}
 
-# Show that the floorplan check fails on a damaged copy
-echo "ci_flow: the floorplan check must fail on a damaged copy"
-if scripts/check_floorplan --damage build/flow/3_place.def; then
-    echo "ci_flow: FAIL, the floorplan check passed a damaged placement"
-    exit 1
-fi
-echo "ci_flow: the damaged copy failed as it should"
-echo "ci_flow: passed"
+# Build synthesis and layout through placement, each stage only if its inputs changed
+run_part "synthesis" make THREADS=$threads synth
+run_part "layout through placement" make THREADS=$threads place
+grep -E "^(worst slack|tns|place: functional|place: [0-9]+ cells)" $placed.log \
+    || { echo "ci_flow: FAIL, no timing summary in $placed.log"; exit 1; }
+
+# Check constraints, endpoints, macros and supplies on the placed database, and see each check
+# fail on a fault planted in a copy
+run_part "layout checks" make THREADS=$threads $placed.checked
+run_part "layout checks with planted faults" make THREADS=$threads $placed.damage_checked
+
+# Prove the placed netlist, scan stitched, equal to the RTL
+run_part "equivalence" make THREADS=$threads $placed.equivalent
+
+# Hold the placement and settings to the floorplan and scan targets
+run_part "floorplan check" scripts/check_floorplan $placed.def
+
+# Show that the floorplan check fails on each fault planted in a damaged copy
+run_part "floorplan check of a damaged copy" scripts/check_floorplan --damage $placed.def
+
+echo "ci_flow: passed in $SECONDS s"

@@ -1,14 +1,41 @@
 # Layout picture
 
-# Read the kit's views and the layout
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef] {
-    read_lef $lef
+# Read the views as the flow does, and the layout
+set flow flow
+source $flow/settings.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+    if {[file exists $platform/lef/$master.lef]} {
+        read_lef $platform/lef/$master.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$master.lef
+    }
 }
 read_def $env(LAYOUT_DEF)
+source $flow/geometry.tcl
+
+# Draw the lane regions again where placement has released them, from the same settings
+lassign $lane_region_x region_west region_east
+dict for {lane spec} $lanes {
+    if {[$block findRegion lane$lane] eq "NULL"} {
+        lassign [dict get $spec band] south north
+        set region [odb::dbRegion_create $block lane$lane]
+        odb::dbBox_create $region {*}[dbu_box [core_box $region_west $south $region_east $north]]
+    }
+}
+
+# Hide the supply wiring, which covers the cells, and colour each lane's cells
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Regions" visible true
+dict for {lane spec} $lanes {
+    select -type Inst -name "u_lane$lane/*" -highlight $lane
+}
 
 # Save the whole die
-save_image -resolution [expr {[info exists env(LAYOUT_RESOLUTION)] ? $env(LAYOUT_RESOLUTION) : 2.0}] $env(LAYOUT_IMAGE)
+lassign [shape_box [$block getDieArea]] west south east north
+set resolution [expr {[info exists env(LAYOUT_RESOLUTION)] ? $env(LAYOUT_RESOLUTION) : 2.5}]
+save_image -area [lmap value [list $west $south $east $north] { expr {$value / double($micron)} }] \
+    -resolution $resolution $env(LAYOUT_IMAGE)
 puts "layout picture written to $env(LAYOUT_IMAGE)"
