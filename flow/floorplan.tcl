@@ -32,7 +32,9 @@ foreach layer $keepout_layers {
 }
 puts "floorplan: keep-out [format_box $keepout] um, blocked for cells and on [llength $keepout_layers] layers"
 
-# Place each lane's macros in its two rows, pins facing the channel, on the site grid
+# Place each lane's macros in its two rows, pins facing the channel, on the site grid; a macro
+# shorter than its row stands at the row's back, so the rows in front of it open onto the channel
+set row_depth [tcl::mathfunc::max {*}[lmap inst [macro_instances] { expr {[[$inst getMaster] getHeight] / double($micron)} }]]
 set macro_count 0
 foreach inst [macro_instances] {
     if {![regexp {^u_lane(\d)/(u_[a-z]+_table)\.} [$inst getName] -> lane table]} {
@@ -43,10 +45,10 @@ foreach inst [macro_instances] {
     set height [expr {[[$inst getMaster] getHeight] / double($micron)}]
     if {[dict get $lanes $lane above] eq $row} {
         set orientation R0
-        set y [lindex $channel 1]
+        set y [expr {[lindex $channel 1] + $row_depth - $height}]
     } else {
         set orientation MX
-        set y [expr {[lindex $channel 0] - $height}]
+        set y [expr {[lindex $channel 0] - $row_depth}]
     }
     set x [expr {ceil(($core_margin_x + [dict get $tables $table west]) / $site_width - 1e-6) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_margin_y + $y}]] -orientation $orientation -exact

@@ -4,11 +4,44 @@ set flow [file dirname [info script]]
 source $flow/settings.tcl
 source $flow/views.tcl
 source $flow/design.tcl
+source $flow/geometry.tcl
 set_routing_layers -signal $signal_layers
 set_thread_count $placement_threads
 
-# Place globally, driven by timing
-global_placement -density $place_density -timing_driven
+# Place globally, driven by timing and by routing congestion, which the strips of macros concentrate
+global_placement -density $place_density -timing_driven -routability_driven
+
+# Pull each register behind a macro output to the edge of the halo in front of its pin, so that the
+# macro drives a short wire; legalization later moves it to the nearest free site
+set pulled 0
+foreach inst [macro_instances] {
+    lassign [box_of $inst] macro_west macro_south macro_east macro_north
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach sink [[$iterm getNet] getITerms] {
+            set cell [$sink getInst]
+            if {$cell eq $inst || ![$sink isInputSignal] || ![[$cell getMaster] isSequential]} {
+                continue
+            }
+            set width [[$cell getMaster] getWidth]
+            set halo [expr {round($macro_halo * $micron)}]
+            if {$pin_y < ($macro_south + $macro_north) / 2} {
+                set y [expr {$macro_south - $halo - [[$cell getMaster] getHeight]}]
+            } else {
+                set y [expr {$macro_north + $halo}]
+            }
+            $cell setLocation [expr {$pin_x - $width / 2}] $y
+            incr pulled
+        }
+    }
+}
+puts "global placement: $pulled registers pulled to their macro pins"
 
 # Save the global placement
 write_db $env(STAGE_OUTPUT).odb

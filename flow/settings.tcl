@@ -34,10 +34,12 @@ set lanes {
 # Floorplan: west and east ends of every lane region, in um from the core's west edge
 set lane_region_x {120 1960}
 
-# Floorplan: macros by table, as row and west edge in um from the core's west edge, abutting on the site grid
+# Floorplan: macros by table, as row and west edge in um from the core's west edge, abutting on the site grid.
+# Row A starts 60 um in from the west edge, which leaves north-south wires a passage past the macros' Metal2
+# and Metal4 blockage; without it the west end of the lanes 0 and 1 rows overflowed in global routing.
 set tables {
-    u_align_table {row A west 0}
-    u_curv_table {row A west 784.8}
+    u_align_table {row A west 60}
+    u_curv_table {row A west 844.8}
     u_mom_table {row B west 368.16}
     u_phi_table {row B west 784.8}
     u_win_table {row B west 1569.6}
@@ -50,10 +52,12 @@ set macro_halo 4.0
 set channel_mouths {
     {0 367 1540 1659}
     {1985 2100 1540 1659}
-    {1568 2100 1149 1278}
+    {1628 2100 1149 1278}
+    {0 60 1030 1278}
     {0 367 639 768}
     {1985 2100 639 768}
-    {1568 1680 0 119}
+    {1628 1680 0 119}
+    {0 60 0 119}
 }
 set channel_mouth_density 30
 
