@@ -35,7 +35,7 @@ dict for {lane spec} $lanes {
 
 # Save the whole die
 lassign [shape_box [$block getDieArea]] west south east north
-set resolution [expr {[info exists env(LAYOUT_RESOLUTION)] ? $env(LAYOUT_RESOLUTION) : 2.5}]
+set resolution [expr {[info exists env(LAYOUT_RESOLUTION)] ? $env(LAYOUT_RESOLUTION) : 3.5}]
 save_image -area [lmap value [list $west $south $east $north] { expr {$value / double($micron)} }] \
     -resolution $resolution $env(LAYOUT_IMAGE)
 puts "layout picture written to $env(LAYOUT_IMAGE)"
