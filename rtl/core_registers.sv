@@ -258,7 +258,11 @@ module core_registers (
       lever <= '0;
     end else if (act && request_write && !table_access) begin
       if (lever_access) begin
-        lever[8 * register_index +: 8] <= request_data[7:0];
+        for (int station = 0; station < 4; station++) begin
+          if (register_index == 2'(station)) begin
+            lever[8 * station +: 8] <= request_data[7:0];
+          end
+        end
       end else if (register_index == 2'd1) begin
         beamspot[request_lane] <= request_data[12:0];
       end else if (register_index == 2'd2) begin
