@@ -20,7 +20,17 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Buffer long and wide nets, scan_en among them, and the ports
+# Give every tie load a tie cell of its own beside it. Synthesis leaves one tie on the reset of all
+# the registers without reset, and no repair sees the slew of that tree, since constant nets are not timed.
+foreach {tie_cell tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+    repair_tie_fanout $tie_library/$tie_cell/$tie_pin
+}
+
+# Put a buffer behind every input port and before every output port, as the limits ask
+buffer_ports
+
+# Buffer long and wide nets, scan_en among them
 estimate_parasitics -placement
 repair_design
 puts "place: design repaired"
