@@ -21,7 +21,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sha256
 # Layout stages: flow/NAME.tcl turns the database of the stage before into its own
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
 	@echo "layout: $(STAGE_SCRIPT_$*) from $(STAGE_INPUT_$*), log in $(FLOW_DIR)/$*.log"
-	STAGE_INPUT=$(STAGE_INPUT_$*) STAGE_OUTPUT=$(FLOW_DIR)/$* THREADS=$(THREADS) \
+	STAGE_INPUT=$(STAGE_INPUT_$*) STAGE_OUTPUT=$(FLOW_DIR)/$* THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
 	    $(LAYPNR) -exit $(STAGE_SCRIPT_$*) > $(FLOW_DIR)/$*.log 2>&1 || { tail -20 $(FLOW_DIR)/$*.log; exit 1; }
 
 # Checks of a layout stage's database
