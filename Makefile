@@ -57,3 +57,40 @@ $(SYNTH_DIR)/synth.sha256: FORCE
 
 $(FLOW_DIR)/%.sha256: FORCE | $$(STAGE_INPUT_$$*)
 	$(call hash_files,$(STAGE_INPUT_$*) $(STAGE_SCRIPT_$*) $(STAGE_FILES_$*) $(FLOW_FILES))
+
+# Stages after placement
+.PHONY: cts route final
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+
+ROUTE_FILES = flow/settings_route.tcl flow/corners.tcl flow/parasitics.tcl tools/layout_hooks.tcl
+STAGE_INPUT_4_cts = $(FLOW_DIR)/3_place.odb
+STAGE_SCRIPT_4_cts = flow/cts.tcl
+STAGE_FILES_4_cts = $(ROUTE_FILES)
+STAGE_INPUT_5_route = $(FLOW_DIR)/4_cts.odb
+STAGE_SCRIPT_5_route = flow/route.tcl
+STAGE_FILES_5_route = $(ROUTE_FILES)
+STAGE_INPUT_6_final = $(FLOW_DIR)/5_route.odb
+STAGE_SCRIPT_6_final = flow/finish.tcl
+STAGE_FILES_6_final = $(ROUTE_FILES) scripts/merge_gds.py
+
+# Sign-off and the project's own checks
+.PHONY: signoff
+FINAL = $(FLOW_DIR)/6_final
+OWN_CHECKS = "scripts/scan_shift $(FINAL).v" "scripts/scan_shift --damage $(FINAL).v" \
+    "scripts/reset_states $(FINAL).v" "scripts/reset_states --damage $(FINAL).v" \
+    "scripts/hold_share $(FINAL).def" "scripts/hold_share --damage $(FINAL).def" \
+    "scripts/check_floorplan $(FINAL).def" "scripts/check_floorplan --damage $(FINAL).def" \
+    "scripts/clock_tree_report $(FINAL).def"
+
+# Run the whole sign-off, then the project's own checks on the final layout, each checker also on a
+# damaged copy that it must fail; every check runs, and the target fails if any of them failed
+signoff: $(FINAL).odb
+	@failed=""; \
+	for check in "signoff run signoff/muon_refit.toml" $(OWN_CHECKS); do \
+	    echo "signoff: running $$check"; \
+	    $$check || failed="$$failed    $$check\n"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off run and the project's own checks passed"

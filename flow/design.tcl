@@ -11,4 +11,10 @@ if {[string match *.v $env(STAGE_INPUT)]} {
 # Constrain for layout and set the wire values
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
+
+# Give the vias the technology LEF's resistance, in place of the platform's tenth
+foreach {layer resistance} $via_resistances {
+    set_layer_rc -via $layer -resistance $resistance
+}
+
 set_dont_use $layout_dont_use

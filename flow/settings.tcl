@@ -100,3 +100,7 @@ set slow_libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.
 foreach master $macro_masters {
     lappend slow_libraries $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+
+# Timing: via resistance in kohm, the technology LEF's values that sign-off extracts with; the
+# platform's wire values set a tenth of them, which halved the resistance of long nets
+set via_resistances {Via1 20.0e-3 Via2 20.0e-3 Via3 20.0e-3 Via4 20.0e-3 TopVia1 4.0e-3 TopVia2 2.2e-3}
