@@ -33,8 +33,21 @@ proc report_slack {label} {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-puts "route: global route has no overflow"
+
+# Count the overflowing gcell edges, which the congestion report lists one by one; the router
+# writes no report when nothing overflows
+set overflow_edges 0
+if {[file exists $reports/congestion.rpt]} {
+    set channel [open $reports/congestion.rpt]
+    set overflow_edges [regexp -all {violation type:} [read $channel]]
+    close $channel
+}
+puts "route: global routes overflow on $overflow_edges gcell edges"
+if {$overflow_edges > $global_route_overflow_limit} {
+    error "route: global routes overflow on $overflow_edges gcell edges, over the limit of $global_route_overflow_limit, detailed routing not started"
+}
 
 # Repair limits and timing on the global routes
 estimate_parasitics -global_routing

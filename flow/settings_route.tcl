@@ -33,9 +33,15 @@ set slew_margin 10
 # Timing repair: hold cells may take at most this share of the cell area
 set hold_area_limit 0.10
 
-# Global routing: share of each layer's tracks kept free, most on Metal2 and Metal3, where the
-# cells' pins are reached
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Global routing: share of each layer's tracks kept free for reaching pins. The cells' pins are
+# reached on Metal2, and the macros' pins from Metal4 down at their edges; the horizontal Metal3
+# and Metal5 reach no pin. Keeping a share of those two free left lane 2's strip above the
+# keep-out overflowing on 1,600 gcell edges in global routing, which detailed routing then cleared.
+set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.05 Metal5 0.0}
+
+# Global routing: overflowing gcell edges allowed before detailed routing. The edges left at the
+# adjustments above are gcells of no capacity at the macros' pin edges, on the way to a pin.
+set global_route_overflow_limit 30
 
 # Global routing: slack below which detailed routing does not start, in ns
 set global_route_setup_floor -0.2
