@@ -79,11 +79,16 @@ module ahb_master (
     hwdata = next.hwdata;
   endfunction
 
-  // Outputs of an idle slave, and of a slave in reset
-  always @(negedge hclk) begin
+  // Start judging at the first rising edge of hclk that sees hresetn low
+  // The reset acts asynchronously, but a check in the time step of its assertion would race with it.
+  always @(posedge hclk) begin
     if (!hresetn) begin
       judging = 1'b1;
     end
+  end
+
+  // Outputs of an idle slave, and of a slave in reset
+  always @(negedge hclk) begin
     if (judging && (data_phases == 0 || !hresetn)) begin
       if (!hreadyout || hresp || hrdata != 32'd0) begin
         fail($sformatf("AHB: idle slave shows hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));

@@ -175,7 +175,6 @@ module lane_scoreboard (
   // Lose the candidates in flight at the assertion of rst_n, which a pulse shorter than a clk period
   // can reach without any edge of clk seeing it
   always @(negedge rst_n) begin
-    judging = 1'b1;
     edges_after_reset = 0;
     for (int lane = 0; lane < 3; lane++) begin
       pending[lane] = {};
@@ -183,6 +182,9 @@ module lane_scoreboard (
     end
   end
 
+  // Start judging at the first rising edge of clk that sees rst_n low
+  // The reset acts asynchronously, but a check in the time step of its assertion would race with it, and
+  // the result ports hold random values until then.
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
