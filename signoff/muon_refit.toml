@@ -44,6 +44,12 @@ reason = "scan chains are stitched after the first global placement"
 [power]
 workload = "test=workload"
 
+# AHB-Lite inputs that a slave of single 32-bit transfers needs no part of
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "every transfer is a single word, so the burst type, the protection and the BUSY-or-SEQ bit of htrans change nothing that the slave does"
+
 # Clock-domain crossings
 
 [[crossing]]
