@@ -84,7 +84,7 @@ Second review
      - An asynchronous core reset in the setup window of synchronously reset address flops sends a write to a wrong entry
      - high
      - Address, data and mask flops have no reset; enable and address-select flops reset from a core reset whose assertion is synchronized to ``clk`` (``rst_sram_n``).
-     - reset rules in the RTL; timing of the synchronous reset
+     - ``test=resets``, with core resets at six points of a table write. Simulation moves all bits at once, so the setup-window case itself rests on the reset structure.
    * - SR-4
      - Software clears hold while BIST owns the memories; the lane refits with March data and stays released
      - high
