@@ -34,15 +34,17 @@ set lanes {
 # Floorplan: west and east ends of every lane region, in um from the core's west edge
 set lane_region_x {120 1960}
 
-# Floorplan: macros by table, as row and west edge in um from the core's west edge, abutting on the site grid.
+# Floorplan: macros by table, as row and west edge in um from the core's west edge, on the site grid.
 # Row A starts 60 um in from the west edge, which leaves north-south wires a passage past the macros' Metal2
 # and Metal4 blockage; without it the west end of the lanes 0 and 1 rows overflowed in global routing.
+# Neighbouring macros stand about 5 um apart: abutted, their wells, buried layers and Metal1 broke the
+# kit's spacing rules NW.b1, NBL.c, NBL.d and M1.b across the seam.
 set tables {
     u_align_table {row A west 60}
-    u_curv_table {row A west 844.8}
-    u_mom_table {row B west 368.16}
+    u_curv_table {row A west 849.6}
+    u_mom_table {row B west 363.36}
     u_phi_table {row B west 784.8}
-    u_win_table {row B west 1569.6}
+    u_win_table {row B west 1574.4}
 }
 
 # Floorplan: halo kept free of cells around every macro, in um
@@ -50,13 +52,13 @@ set macro_halo 4.0
 
 # Floorplan: north-south gaps where the channels open, as x and y ranges in core um, held to a low cell density
 set channel_mouths {
-    {0 367 1540 1659}
-    {1985 2100 1540 1659}
-    {1628 2100 1149 1278}
+    {0 363 1540 1659}
+    {1991 2100 1540 1659}
+    {1634 2100 1149 1278}
     {0 60 1030 1278}
-    {0 367 639 768}
-    {1985 2100 639 768}
-    {1628 1680 0 119}
+    {0 363 639 768}
+    {1991 2100 639 768}
+    {1634 1680 0 119}
     {0 60 0 119}
 }
 set channel_mouth_density 30
