@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+Each row is a run of the flow from a clean build of the commit named. Setup
+slack is at the slow corner in func mode, hold at the fast corner, both as
+the flow's own reports give them (ideal clocks before the clock tree). Area
+is the standard-cell area, macros aside. The records beside this table tell
+what each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Global route overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``bd683cb``
+     - synthesis
+     - -1.00 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 884,329
+     - trial_synthesis
+   * - ``da7b3ea``
+     - placement, then a trial route
+     - -0.076
+     - -0.084
+     - -0.505 (ideal)
+     - 11% of the die over capacity
+     - not routed
+     - 1,128,887
+     - floorplan_revision
+   * - ``4e09d55``
+     - placement
+     - +0.267
+     - 0.000
+     - -0.571 (ideal)
+     - 2.9% of the die above 100%
+     - not routed
+     - not recorded
+     - floorplan_revision
+   * - ``f2b3cf7``
+     - GDS
+     - 0.000
+     - 0.000
+     - +0.112
+     - 1,601 on the final report
+     - 0
+     - 1,220,199
+     - first_signoff
