@@ -458,21 +458,23 @@ The core is about 2,100 by 1,750 um (1.2 to 1). The south-east corner, 420 by
 monitor. Each lane is a horizontal band, so its data moves west to east as the
 pipeline does. The macros stand in two rows per band with their pins (all on
 one long edge, Metal2) facing the lane's logic channel between them. The
-fit_curvature and fit_phi macros face each other within 65 um in x, so the
+fit_curvature and fit_phi macros face each other within 105 um in x, so the
 four station fields of both words lie above and below that station's
 multipliers.
 The alignment macro lies west of them and the window macro at the east end.
-Row A starts 60 um in from the west edge, which leaves north-south wires a
+Row A starts 100 um in from the west edge, which leaves north-south wires a
 passage past the macros. The alignment macro is 55 um shorter than its row
 and stands at the row's back, so the rows in front of it open onto the
 channel. Neighbouring macros stand about 5 um apart, since the kit's well,
 buried-layer and Metal1 spacing rules do not hold across an abutted seam.
+The seams are closed to Metal2 and Metal4, so that no route tries to pass
+through them.
 The registers behind each macro output are placed at its pins.
 
 ========  ================================================================
 Row       Macros (x from the core's west edge, um)
 ========  ================================================================
-A         alignment 60 to 844, fit_curvature 850 to 1,634
+A         alignment 100 to 884, fit_curvature 890 to 1,674
 B         momentum 363 to 780, fit_phi 785 to 1,569, window 1,574 to 1,991
 ========  ================================================================
 

@@ -57,6 +57,26 @@ foreach inst [macro_instances] {
 }
 puts "floorplan: $macro_count macros placed"
 
+# Close the narrow seams between neighbouring macros to the vertical routing layers, which the
+# global router otherwise counts as a passage of a few tracks and overfills
+set seams 0
+foreach west_macro [macro_instances] {
+    lassign [box_of $west_macro] west_x1 west_y1 west_x2 west_y2
+    foreach east_macro [macro_instances] {
+        lassign [box_of $east_macro] east_x1 east_y1 east_x2 east_y2
+        set gap [expr {$east_x1 - $west_x2}]
+        if {$gap <= 0 || $gap > round($seam_width * $micron) || $east_y2 <= $west_y1 || $west_y2 <= $east_y1} {
+            continue
+        }
+        set seam [list $west_x2 [expr {max($west_y1, $east_y1)}] $east_x1 [expr {min($west_y2, $east_y2)}]]
+        foreach layer $seam_layers {
+            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$seam
+        }
+        incr seams
+    }
+}
+puts "floorplan: $seams seams between macros closed on [join $seam_layers {, }]"
+
 # Remove the rows under the macros and their halos, and cut them back from the keep-out
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set keepout_dbu [dbu_box $keepout]

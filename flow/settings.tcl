@@ -35,13 +35,14 @@ set lanes {
 set lane_region_x {120 1960}
 
 # Floorplan: macros by table, as row and west edge in um from the core's west edge, on the site grid.
-# Row A starts 60 um in from the west edge, which leaves north-south wires a passage past the macros' Metal2
-# and Metal4 blockage; without it the west end of the lanes 0 and 1 rows overflowed in global routing.
+# Row A starts 100 um in from the west edge, which leaves north-south wires a passage past the macros' Metal2
+# and Metal4 blockage; without it the west end of the lanes 0 and 1 rows overflowed in global routing, and at
+# 60 um it overflowed once the seams between macros were closed.
 # Neighbouring macros stand about 5 um apart: abutted, their wells, buried layers and Metal1 broke the
 # kit's spacing rules NW.b1, NBL.c, NBL.d and M1.b across the seam.
 set tables {
-    u_align_table {row A west 60}
-    u_curv_table {row A west 849.6}
+    u_align_table {row A west 100}
+    u_curv_table {row A west 889.6}
     u_mom_table {row B west 363.36}
     u_phi_table {row B west 784.8}
     u_win_table {row B west 1574.4}
@@ -50,16 +51,20 @@ set tables {
 # Floorplan: halo kept free of cells around every macro, in um
 set macro_halo 4.0
 
+# Floorplan: gaps between macros up to this width, in um, are closed to the vertical routing layers
+set seam_width 10.0
+set seam_layers {Metal2 Metal4}
+
 # Floorplan: north-south gaps where the channels open, as x and y ranges in core um, held to a low cell density
 set channel_mouths {
     {0 363 1540 1659}
     {1991 2100 1540 1659}
-    {1634 2100 1149 1278}
-    {0 60 1030 1278}
+    {1674 2100 1149 1278}
+    {0 100 1030 1278}
     {0 363 639 768}
     {1991 2100 639 768}
-    {1634 1680 0 119}
-    {0 60 0 119}
+    {1674 1680 0 119}
+    {0 100 0 119}
 }
 set channel_mouth_density 30
 
