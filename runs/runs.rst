@@ -52,7 +52,25 @@ what each run decided.
      - 0.000
      - 0.000
      - +0.112
-     - 1,601 on the final report
-     - 0
+     - 1,601 gcell edges
+     - 0 by the router, 366 seam markers in sign-off's DRC
      - 1,220,199
      - first_signoff
+   * - ``37faad6``
+     - routing stopped
+     - n/a
+     - n/a
+     - n/a
+     - 276 gcell edges, the global router gave up
+     - not routed
+     - n/a
+     - first_signoff
+   * - ``2aa341c``
+     - GDS
+     - +0.016
+     - 0.000
+     - +0.114
+     - 17 gcell edges
+     - 0
+     - 1,209,742
+     - second_signoff
