@@ -30,29 +30,6 @@ foreach {tie_cell tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 # Put a buffer behind every input port and before every output port, as the limits ask
 buffer_ports
 
-# Buffer the inputs that buffer_ports leaves out, such as the TAP reset, clock ports aside
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set extra_buffers 0
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports || $net eq "NULL"} {
-        continue
-    }
-    set unbuffered [lmap load [$net getITerms] {
-        if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { continue } else { set load }
-    }]
-    if {[llength $unbuffered] > 0} {
-        insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
-        incr extra_buffers
-    }
-}
-puts "place: $extra_buffers more input ports buffered"
-
 # Buffer long and wide nets, scan_en among them
 estimate_parasitics -placement
 repair_design
