@@ -74,3 +74,12 @@ what each run decided.
      - 0
      - 1,209,742
      - second_signoff
+   * - ``f864039``
+     - GDS
+     - +0.186
+     - 0.000
+     - +0.037
+     - 14 gcell edges
+     - 0
+     - 1,199,395
+     - second_signoff

@@ -62,13 +62,20 @@ exceptions
 corners         pass
 power           pass       223 mW at the virus workload, typical corner
 ir              pass       16.7 mV on VDD, 17.4 mV on VSS
+lvs             pass       the macros are black boxes
 ==============  =========  ===================================================
 
 The port-buffer miss comes from placement: the port buffering leaves out
 ``jtag_trst_n`` and ``scan_mode``, and in the earlier layout a hold buffer
-happened to stand on ``jtag_trst_n``. Placement now buffers every signal
-input that still drives anything else (commit ``f864039``). That layout is
-not yet built, so the miss stays in the pending list.
+happened to stand on ``jtag_trst_n``. Commit ``f864039`` had placement
+insert a buffer on every signal input still without one. That layout routed
+with 0 violations, setup +0.186 ns and hold +0.037 ns, but ``--only
+electrical,slack`` on it still found ``jtag_trst_n`` unbuffered, since a
+later repair had removed the inserted buffer, and found 75 pins of the tie
+trees behind the registers without reset over the slew limit (3.348 ns
+against 2.507 ns at ``rebuffer19/A``). The change was taken back (commit
+``bf2c934``), and the miss stays in the pending list. A buffer placed at
+the port and kept from the repairs is the next try.
 
 Static IR drop
 ==============
