@@ -63,6 +63,7 @@ corners         pass
 power           pass       223 mW at the virus workload, typical corner
 ir              pass       16.7 mV on VDD, 17.4 mV on VSS
 lvs             pass       the macros are black boxes
+drc             open       still running when this record was written
 ==============  =========  ===================================================
 
 The port-buffer miss comes from placement: the port buffering leaves out
