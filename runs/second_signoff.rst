@@ -63,7 +63,10 @@ corners         pass
 power           pass       223 mW at the virus workload, typical corner
 ir              pass       16.7 mV on VDD, 17.4 mV on VSS
 lvs             pass       the macros are black boxes
-drc             open       still running when this record was written
+drc             open       every part of the kit's deck but one finished with
+                           no marker, the well, buried-layer and Metal1
+                           rules at the macro seams among them; the last
+                           part (``extra0``) was still running at 23:10
 ==============  =========  ===================================================
 
 The port-buffer miss comes from placement: the port buffering leaves out
