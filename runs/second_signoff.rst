@@ -5,7 +5,7 @@ Second whole sign-off of the layout
 The second whole ``signoff run`` was made on the routed layout of commit
 ``2aa341c``, whose macros stand 5 um apart with their seams closed to the
 vertical routing layers, and whose row A starts 100 um in from the west
-edge. It ran with ten sign-off jobs and was started at 21:52.
+edge. It ran with ten sign-off jobs.
 
 Routing
 =======
@@ -63,11 +63,21 @@ corners         pass
 power           pass       223 mW at the virus workload, typical corner
 ir              pass       16.7 mV on VDD, 17.4 mV on VSS
 lvs             pass       the macros are black boxes
-drc             open       every part of the kit's deck but one finished with
-                           no marker, the well, buried-layer and Metal1
-                           rules at the macro seams among them; the last
-                           part (``extra0``) was still running at 23:10
+drc             pass       3 of 3 items, the kit's whole deck with its extra
+                           rules, no waiver; the seam rules of the first run
+                           hold now
+goals           pass       candidates per 1,000 cycles and latency
+record          error      ``runs/signoff.csv`` has no row yet
 ==============  =========  ===================================================
+
+The run took 83 minutes, most of them in DRC, and ended::
+
+    SIGNOFF FAIL muon_refit (not signed off): 28 passed; failed: electrical, record;
+    not applicable: frozen, rebuilt, levels, faults
+
+Its figures include a worst setup slack of +0.265 ns and a worst hold slack
+of +0.114 ns over every mode and corner, 57,262 synthesized cells,
+1,209,700 um2 of cell area and 223.08 mW at the virus workload.
 
 The port-buffer miss comes from placement: the port buffering leaves out
 ``jtag_trst_n`` and ``scan_mode``, and in the earlier layout a hold buffer
