@@ -8,6 +8,9 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SYNTH_SDC = constraints/func.sdc
+VIEWS_DIR = build/views
+VIEW_WORK_DIR = build/views_work
+VIEW_CORNERS = slow typ fast
 
 include tools/tools.mk
 
@@ -59,9 +62,10 @@ $(FLOW_DIR)/%.sha256: FORCE | $$(STAGE_INPUT_$$*)
 	$(call hash_files,$(STAGE_INPUT_$*) $(STAGE_SCRIPT_$*) $(STAGE_FILES_$*) $(FLOW_FILES))
 
 # Stages after placement
-.PHONY: cts route final
+.PHONY: cts route eco final
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 
 ROUTE_FILES = flow/settings_route.tcl flow/corners.tcl flow/parasitics.tcl tools/layout_hooks.tcl
@@ -71,7 +75,10 @@ STAGE_FILES_4_cts = $(ROUTE_FILES)
 STAGE_INPUT_5_route = $(FLOW_DIR)/4_cts.odb
 STAGE_SCRIPT_5_route = flow/route.tcl
 STAGE_FILES_5_route = $(ROUTE_FILES)
-STAGE_INPUT_6_final = $(FLOW_DIR)/5_route.odb
+STAGE_INPUT_5_eco = $(FLOW_DIR)/5_route.odb
+STAGE_SCRIPT_5_eco = flow/eco.tcl
+STAGE_FILES_5_eco = $(ROUTE_FILES)
+STAGE_INPUT_6_final = $(FLOW_DIR)/5_eco.odb
 STAGE_SCRIPT_6_final = flow/finish.tcl
 STAGE_FILES_6_final = $(ROUTE_FILES) scripts/merge_gds.py
 
@@ -94,3 +101,37 @@ signoff: $(FINAL).odb
 	done; \
 	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off run and the project's own checks passed"
+
+# Hand-off views of the final layout
+.PHONY: views
+.PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256
+VIEW_FILES = flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
+VIEW_SDC = $(CONSTRAINTS:constraints/%=$(VIEW_WORK_DIR)/constraints/%)
+
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
+    $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
+    $(VIEW_WORK_DIR)/models.checked $(VIEW_WORK_DIR)/models.damage_checked
+
+# Hash the final database as it stands, so that the views follow each new one. It is not a target
+# here: a change of the synthesis or layout inputs would otherwise rebuild the whole layout first.
+$(VIEW_WORK_DIR)/abstract.sha256: FORCE
+	$(call hash_files,$(FINAL).odb flow/abstract.tcl flow/corners.tcl $(VIEW_FILES) $(CONSTRAINTS))
+
+$(VIEW_WORK_DIR)/timing_model_%.sha256: FORCE | $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC)
+	$(call hash_files,$(FINAL).odb $(VIEWS_DIR)/$(TOP)_$*.spef flow/timing_model.tcl flow/view_corner.tcl $(VIEW_FILES) $(VIEW_SDC))
+
+# Copy the constraints for the timing models without set_driving_cell. A timing model counts an
+# input's driving cell into every arc from that input, and the cell named is the slow library's.
+$(VIEW_WORK_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+	@if grep -n set_driving_cell $@; then echo "views: $@ still sets a driving cell"; rm $@; exit 1; fi
+
+# Copy the final netlist and GDS, so that the folder holds the whole hand-off
+$(VIEWS_DIR)/$(TOP).v: $(FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
