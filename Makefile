@@ -92,10 +92,12 @@ OWN_CHECKS = "scripts/scan_shift $(FINAL).v" "scripts/scan_shift --damage $(FINA
     "scripts/clock_tree_report $(FINAL).def"
 
 # Run the whole sign-off, then the project's own checks on the final layout, each checker also on a
-# damaged copy that it must fail; every check runs, and the target fails if any of them failed
-signoff: $(FINAL).odb
+# damaged copy that it must fail; every check runs, and the target fails if any of them failed.
+# SIGNOFF_OPTIONS passes options such as --record or -j to the sign-off run.
+SIGNOFF_OPTIONS ?=
+signoff: $(FINAL).odb views
 	@failed=""; \
-	for check in "signoff run signoff/muon_refit.toml" $(OWN_CHECKS); do \
+	for check in "signoff run signoff/muon_refit.toml $(SIGNOFF_OPTIONS)" $(OWN_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $$check || failed="$$failed    $$check\n"; \
 	done; \
@@ -106,19 +108,18 @@ signoff: $(FINAL).odb
 .PHONY: views
 .PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256
 VIEW_FILES = flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
-VIEW_SDC = $(CONSTRAINTS:constraints/%=$(VIEW_WORK_DIR)/constraints/%)
+MODEL_CONSTRAINTS = $(CONSTRAINTS:constraints/%=$(VIEW_WORK_DIR)/constraints/%)
 
 views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
     $(VIEW_WORK_DIR)/models.checked $(VIEW_WORK_DIR)/models.damage_checked
 
-# Hash the final database as it stands, so that the views follow each new one. It is not a target
-# here: a change of the synthesis or layout inputs would otherwise rebuild the whole layout first.
-$(VIEW_WORK_DIR)/abstract.sha256: FORCE
+# Hash the final database with the view scripts, so that the views follow each new layout
+$(VIEW_WORK_DIR)/abstract.sha256: FORCE | $(FINAL).odb
 	$(call hash_files,$(FINAL).odb flow/abstract.tcl flow/corners.tcl $(VIEW_FILES) $(CONSTRAINTS))
 
-$(VIEW_WORK_DIR)/timing_model_%.sha256: FORCE | $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_SDC)
-	$(call hash_files,$(FINAL).odb $(VIEWS_DIR)/$(TOP)_$*.spef flow/timing_model.tcl flow/view_corner.tcl $(VIEW_FILES) $(VIEW_SDC))
+$(VIEW_WORK_DIR)/timing_model_%.sha256: FORCE | $(VIEWS_DIR)/$(TOP)_%.spef $(MODEL_CONSTRAINTS)
+	$(call hash_files,$(FINAL).odb $(VIEWS_DIR)/$(TOP)_$*.spef flow/timing_model.tcl flow/view_corner.tcl $(VIEW_FILES) $(MODEL_CONSTRAINTS))
 
 # Copy the constraints for the timing models without set_driving_cell. A timing model counts an
 # input's driving cell into every arc from that input, and the cell named is the slow library's.
@@ -128,10 +129,10 @@ $(VIEW_WORK_DIR)/constraints/%.sdc: constraints/%.sdc
 	@if grep -n set_driving_cell $@; then echo "views: $@ still sets a driving cell"; rm $@; exit 1; fi
 
 # Copy the final netlist and GDS, so that the folder holds the whole hand-off
-$(VIEWS_DIR)/$(TOP).v: $(FINAL).v
+$(VIEWS_DIR)/$(TOP).v: $(FINAL).odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FINAL).v $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL).gds
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL).odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FINAL).gds $@
