@@ -42,3 +42,31 @@ $(FLOW_DIR)/%.damage_checked: $(FLOW_DIR)/%.odb flow/checks.tcl
 $(FLOW_DIR)/%.equivalent: $(FLOW_DIR)/%.odb $(SYNTH_DIR)/$(TOP).v tools/equivalence.sh
 	tools/equivalence.sh $(FLOW_DIR)/$*.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equivalence_$* "$(RTL_FILES)" "$(MACROS)" $(THREADS)
 	@touch $@
+
+# Hand-off views: the abstract, parasitics and constraints in one session
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(VIEW_WORK_DIR)/abstract.sha256
+	@echo "views: flow/abstract.tcl from $(FINAL).odb, log in $(VIEW_WORK_DIR)/abstract.log"
+	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/abstract.tcl > $(VIEW_WORK_DIR)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/abstract.log; exit 1; }
+	@grep "^views:" $(VIEW_WORK_DIR)/abstract.log
+
+# Hand-off views: one timing model a corner, each in a session with that corner's libraries alone
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_WORK_DIR)/timing_model_%.sha256
+	@echo "views: flow/timing_model.tcl at $*, log in $(VIEW_WORK_DIR)/timing_model_$*.log"
+	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK_DIR)/constraints/func.sdc THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/timing_model.tcl > $(VIEW_WORK_DIR)/timing_model_$*.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/timing_model_$*.log; exit 1; }
+	@grep "^views:" $(VIEW_WORK_DIR)/timing_model_$*.log
+
+# Checks of the timing models, read back into a fresh session
+$(VIEW_WORK_DIR)/models.checked: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).lef flow/check_views.tcl flow/settings.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/check_views.tcl > $(VIEW_WORK_DIR)/models.checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/models.checks.log; exit 1; }
+	@grep "^checks:" $(VIEW_WORK_DIR)/models.checks.log
+	@touch $@
+
+# Checks of damaged copies of the timing models, which pass only if each fault fails
+$(VIEW_WORK_DIR)/models.damage_checked: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).lef flow/check_views.tcl flow/settings.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) THREADS=$(THREADS) VIEWS_DAMAGE=1 \
+	    $(LAYPNR) -exit flow/check_views.tcl > $(VIEW_WORK_DIR)/models.damage_checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/models.damage_checks.log; exit 1; }
+	@grep "^checks: the damaged" $(VIEW_WORK_DIR)/models.damage_checks.log
+	@touch $@
