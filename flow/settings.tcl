@@ -13,39 +13,40 @@ set row_height 3.78
 # to sg13g2_sdfrbpq_2 left its scan input open; clock gates and latches are placed by the RTL alone
 set layout_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
 
-# Floorplan: 4,375 sites by 463 rows give the planned 2,100 by 1,750 um core
-set core_sites 4375
-set core_rows 463
+# Floorplan: 4,790 sites by 507 rows give the 2,299.2 by 1,916.5 um core of 53% utilization
+set core_sites 4790
+set core_rows 507
 set core_margin_x [expr {21 * $site_width}]
 set core_margin_y [expr {3 * $row_height}]
 
-# Floorplan: keep-out for the process and temperature monitor, from the core's south-east corner
-set keepout_width 420.0
-set keepout_height 438.0
+# Floorplan: keep-out for the process and temperature monitor, from the core's south-east corner,
+# a fifth of the core's width by a quarter of its height as planned
+set keepout_width 459.8
+set keepout_height 479.1
 set keepout_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1}
 
 # Floorplan: lanes, north to south, as channel edges and the row whose pins face the channel from above
 set lanes {
-    0 {channel {1278 1540} above B below A band {1154 1659}}
-    1 {channel {768 1030} above A below B band {644 1154}}
-    2 {channel {119 520} above B below A band {0 644}}
+    0 {channel {1368 1675} above B below A band {1244 1799}}
+    1 {channel {813 1120} above A below B band {689 1244}}
+    2 {channel {119 565} above B below A band {0 689}}
 }
 
 # Floorplan: west and east ends of every lane region, in um from the core's west edge
-set lane_region_x {120 1960}
+set lane_region_x {131 2146}
 
 # Floorplan: macros by table, as row and west edge in um from the core's west edge, on the site grid.
-# Row A starts 100 um in from the west edge, which leaves north-south wires a passage past the macros' Metal2
-# and Metal4 blockage; without it the west end of the lanes 0 and 1 rows overflowed in global routing, and at
-# 60 um it overflowed once the seams between macros were closed.
+# Row A starts about 110 um in from the west edge, which leaves north-south wires a passage past the macros'
+# Metal2 and Metal4 blockage; at 60 um the west end of the lanes 0 and 1 rows overflowed in global routing.
+# Gaps of 45 to 80 um between the macros of a row overflowed too, since north-south wires crowded into them.
 # Neighbouring macros stand about 5 um apart: abutted, their wells, buried layers and Metal1 broke the
 # kit's spacing rules NW.b1, NBL.c, NBL.d and M1.b across the seam.
 set tables {
-    u_align_table {row A west 100}
-    u_curv_table {row A west 889.6}
-    u_mom_table {row B west 363.36}
-    u_phi_table {row B west 784.8}
-    u_win_table {row B west 1574.4}
+    u_align_table {row A west 109.44}
+    u_curv_table {row A west 899.04}
+    u_mom_table {row B west 397.92}
+    u_phi_table {row B west 819.36}
+    u_win_table {row B west 1608.96}
 }
 
 # Floorplan: halo kept free of cells around every macro, in um
@@ -57,14 +58,14 @@ set seam_layers {Metal2 Metal4}
 
 # Floorplan: north-south gaps where the channels open, as x and y ranges in core um, held to a low cell density
 set channel_mouths {
-    {0 363 1540 1659}
-    {1991 2100 1540 1659}
-    {1674 2100 1149 1278}
-    {0 100 1030 1278}
-    {0 363 639 768}
-    {1991 2100 639 768}
-    {1674 1680 0 119}
-    {0 100 0 119}
+    {0 398 1675 1799}
+    {2026 2299 1675 1799}
+    {1684 2299 1244 1368}
+    {0 109 1120 1368}
+    {0 398 689 813}
+    {2026 2299 689 813}
+    {1684 1839 0 119}
+    {0 109 0 119}
 }
 set channel_mouth_density 30
 
@@ -72,20 +73,20 @@ set channel_mouth_density 30
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set north_pins {
-    {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp} {300 1300}
-    {jtag_*} {1350 1450}
-    {scan_en scan_mode scan_in* scan_out*} {1500 2000}
+    {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp} {328 1423}
+    {jtag_*} {1478 1588}
+    {scan_en scan_mode scan_in* scan_out*} {1642 2190}
 }
-set west_clock_pins {{clk rst_n} {880 920}}
-set result_window_lane2 {437 520}
+set west_clock_pins {{clk rst_n} {964 1008}}
+set result_window_lane2 {485 565}
 
 # Power grid: rails, straps and the taps where each rail enters from the chip ring
 set rail_width 0.44
 set topmetal1_strap {width 4.0 pitch 75.0 offset 20.0}
 set topmetal2_strap {width 5.0 pitch 75.0 offset 10.0}
 set macro_strap {width 2.0 pitch 20.0 offset 5.0}
-set taps_north {350 1050 1750}
-set taps_south {420 1260}
+set taps_north {383 1150 1916}
+set taps_south {460 1380}
 set tap_length 20.0
 
 # Scan: chains by clock, each at most this long; clk has some 8,100 registers and hclk under 400
