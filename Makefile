@@ -1,7 +1,9 @@
 # Build of muon_refit
 
 TOP = muon_refit
-THREADS ?= 4
+# Every stage runs on four threads, whatever the command line says, since the layout stages give
+# other results on another thread count
+override THREADS := 4
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
