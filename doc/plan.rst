@@ -419,7 +419,11 @@ Macros                                                            1.007
 Cells at 53% utilization      0.53 x 3.491 - 1.007                0.843
 ============================  ==================================  ==============
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline is fixed at RTL freeze from the measured cell area. The routed
+cells took 1.210 mm2, so the core became 2,299.2 x 1,916.5 um (4.406 mm2) with
+a keep-out of 459.8 x 479.1 um (0.220 mm2), which keeps its share of a fifth of
+the width by a quarter of the height. The core less the keep-out is then
+4.186 mm2, and cells and macros fill 53% of it.
 
 SRAM read slack
 ---------------
@@ -453,17 +457,17 @@ channels where clock buffers crowd.
 Floorplan
 =========
 
-The core is about 2,100 by 1,750 um (1.2 to 1). The south-east corner, 420 by
-438 um, is kept out below TopMetal2 for the chip's process and temperature
+The core is 2,299.2 by 1,916.5 um (1.2 to 1). The south-east corner, 459.8 by
+479.1 um, is kept out below TopMetal2 for the chip's process and temperature
 monitor. Each lane is a horizontal band, so its data moves west to east as the
 pipeline does. The macros stand in two rows per band with their pins (all on
 one long edge, Metal2) facing the lane's logic channel between them. The
-fit_curvature and fit_phi macros face each other within 105 um in x, so the
+fit_curvature and fit_phi macros face each other within 80 um in x, so the
 four station fields of both words lie above and below that station's
 multipliers.
 The alignment macro lies west of them and the window macro at the east end.
-Row A starts 100 um in from the west edge, which leaves north-south wires a
-passage past the macros. The alignment macro is 55 um shorter than its row
+Row A starts about 110 um in from the west edge, which leaves north-south
+wires a passage past the macros. The alignment macro is 55 um shorter than its row
 and stands at the row's back, so the rows in front of it open onto the
 channel. Neighbouring macros stand about 5 um apart, since the kit's well,
 buried-layer and Metal1 spacing rules do not hold across an abutted seam.
@@ -474,23 +478,23 @@ The registers behind each macro output are placed at its pins.
 ========  ================================================================
 Row       Macros (x from the core's west edge, um)
 ========  ================================================================
-A         alignment 100 to 884, fit_curvature 890 to 1,674
-B         momentum 363 to 780, fit_phi 785 to 1,569, window 1,574 to 1,991
+A         alignment 109 to 894, fit_curvature 899 to 1,684
+B         momentum 398 to 815, fit_phi 819 to 1,604, window 1,609 to 2,026
 ========  ================================================================
 
 =================  ===========================================
 y (um)             Content
 =================  ===========================================
-1,659 to 1,750     Shared AHB, register and TAP logic; north
+1,799 to 1,916     Shared AHB, register and TAP logic; north
                    pins
-1,540 to 1,659     Lane 0 row B, pins down
-1,278 to 1,540     Lane 0 channel
-1,159 to 1,278     Lane 0 row A, pins up
-1,030 to 1,149     Lane 1 row A, pins down
-768 to 1,030       Lane 1 channel
-649 to 768         Lane 1 row B, pins up
-520 to 639         Lane 2 row B, pins down
-119 to 520         Lane 2 channel
+1,675 to 1,794     Lane 0 row B, pins down
+1,368 to 1,675     Lane 0 channel
+1,249 to 1,368     Lane 0 row A, pins up
+1,120 to 1,239     Lane 1 row A, pins down
+813 to 1,120       Lane 1 channel
+694 to 813         Lane 1 row B, pins up
+565 to 684         Lane 2 row B, pins down
+119 to 565         Lane 2 channel
 0 to 119           Lane 2 row A, pins up
 =================  ===========================================
 
@@ -498,7 +502,7 @@ Lanes 0 and 2 are mirrored, so that rows of one kind stand back to back.
 Metal2 and Metal4 are blocked over every macro, so north-south wiring uses the
 gaps that this leaves. The link pins sit on the west edge at the height of
 their lane's channel, and the result pins likewise on the east edge (lane 2
-between y 437 and 520). AHB, JTAG and scan pins are on the north edge.
+between y 485 and 565). AHB, JTAG and scan pins are on the north edge.
 
 Power grid
 ----------
@@ -507,8 +511,8 @@ Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
 (also across each macro, to tie its Metal4 ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` pins), TopMetal1 straps north to south and TopMetal2 straps east to
 west. Only TopMetal2 crosses the keep-out. Each rail enters at five TopMetal2
-taps from the chip ring, three on the north edge (near x 350, 1,050 and
-1,750) and two on the south edge west of the keep-out (near x 420 and 1,260).
+taps from the chip ring, three on the north edge (near x 383, 1,150 and
+1,916) and two on the south edge west of the keep-out (near x 460 and 1,380).
 These are the only power sources in sign-off.
 
 Clock tree
