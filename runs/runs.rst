@@ -83,3 +83,30 @@ what each run decided.
      - 0
      - 1,199,395
      - second_signoff
+   * - ``afe4c93``
+     - GDS, with the port buffer ECO
+     - +0.016
+     - 0.000
+     - +0.114
+     - 17 gcell edges
+     - 0
+     - 1,209,760
+     - frozen_outline
+   * - ``ba6cc21``, macros at scaled places, not committed
+     - routing stopped
+     - n/a
+     - n/a
+     - n/a
+     - 120 gcell edges
+     - not routed
+     - 1,133,203 (placed)
+     - frozen_outline
+   * - ``ba6cc21``
+     - GDS
+     - +0.236
+     - 0.000
+     - +0.113
+     - 12 gcell edges
+     - 0
+     - 1,223,370
+     - frozen_outline
