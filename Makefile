@@ -91,7 +91,7 @@ OWN_CHECKS = "scripts/scan_shift $(FINAL).v" "scripts/scan_shift --damage $(FINA
     "scripts/reset_states $(FINAL).v" "scripts/reset_states --damage $(FINAL).v" \
     "scripts/hold_share $(FINAL).def" "scripts/hold_share --damage $(FINAL).def" \
     "scripts/check_floorplan $(FINAL).def" "scripts/check_floorplan --damage $(FINAL).def" \
-    "scripts/clock_tree_report $(FINAL).def"
+    "scripts/clock_tree_report $(FINAL).def" "scripts/clock_tree_report --damage $(FINAL).def"
 
 # Run the whole sign-off, then the project's own checks on the final layout, each checker also on a
 # damaged copy that it must fail; every check runs, and the target fails if any of them failed.

@@ -49,6 +49,12 @@ set spef_file [file rootname $report_file].spef
 write_spef $spef_file
 read_spef $spef_file
 file delete $spef_file
+
+# Plant a slow leaf in the clock tree, for the check's damaged run
+if {[info exists env(CLOCK_TREE_SLOW_LEAF)]} {
+    replace_cell [get_cells $env(CLOCK_TREE_SLOW_LEAF)] sg13g2_dlygate4sd3_1
+    puts "clock_tree_report: damaged, $env(CLOCK_TREE_SLOW_LEAF) made a sg13g2_dlygate4sd3_1"
+}
 report_worst_slack -max -digits 3
 
 # Give the late latency of a pin for the clock's rising source edge, in ns, or nothing
