@@ -110,3 +110,12 @@ what each run decided.
      - 0
      - 1,223,370
      - frozen_outline
+   * - ``683ec56``, clean checkout
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.236
+     - 0.000
+     - +0.113
+     - 12 gcell edges
+     - 0, and no marker in sign-off's DRC
+     - 1,223,370
+     - third_signoff
