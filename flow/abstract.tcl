@@ -15,7 +15,33 @@ file mkdir $views
 # layer in use is blocked over the whole block, so that the top routes over it only on the layers
 # that the block leaves free.
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
-puts "views: abstract written to $views/$top.lef"
+
+# Open the keep-out below TopMetal2 in the abstract, since the top places the process and temperature
+# monitor there and the block leaves it empty on those layers
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($micron)}]
+set die_height [expr {[$die yMax] / double($micron)}]
+set keepout_west [expr {$core_margin_x + $core_sites * $site_width - $keepout_width}]
+set keepout_north [expr {$core_margin_y + $keepout_height}]
+set channel [open $views/$top.lef]
+set abstract [read $channel]
+close $channel
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set blocked [format {(\n    LAYER %s ;\n)\s+RECT\s+0 0 (\S+) (\S+) ;\n} $layer]
+    if {![regexp $blocked $abstract -> heading width height] || abs($width - $die_width) > 0.01 || abs($height - $die_height) > 0.01} {
+        error "views: the abstract does not block $layer over the whole die, so the keep-out cannot be opened on it"
+    }
+    set open_rects [format "     RECT  0 0 %.3f %.3f ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" \
+        $keepout_west $die_height $keepout_west $keepout_north $die_width $die_height]
+    regsub $blocked $abstract "\\1$open_rects" abstract
+}
+set channel [open $views/$top.lef w]
+puts -nonewline $channel $abstract
+close $channel
+puts [format "views: abstract written to %s, open below TopMetal2 in the keep-out from x %.2f and below y %.2f um" \
+    $views/$top.lef $keepout_west $keepout_north]
 
 # Give the vias the technology LEF's resistance, as the final stage does before it extracts
 source $platform/setRC.tcl
