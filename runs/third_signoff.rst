@@ -121,6 +121,7 @@ Left open
   ``hresetn`` falls in the hclk cycle before the core reset flag would
   clear. The specification defines neither the BIST start's cycle nor what
   an AHB reset does to that flag, so neither has a test yet.
-- The abstract blocks the keep-out on every layer (see the README's
-  hand-off views).
+- The abstract that this run built blocked the keep-out on every layer.
+  Since commit ``5a118a3`` the views leave it open below TopMetal2;
+  the sign-off run does not judge the views.
 - clk's insertion delay is 2.919 ns against the target of 3.0 ns.
