@@ -78,3 +78,10 @@ min = 2520
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# Outline at 53% utilization of the core less the keep-out, set at RTL freeze:
+# core 2,299.2 by 1,916.5 um (1.2 to 1), die 2,319.4 by 1,939.1 um = 4,497,548 um2, held within 0.5%
+[[goal]]
+figure = "die_area_um2"
+min = 4475000
+max = 4520000
