@@ -107,14 +107,17 @@ signoff: $(FINAL).odb views
 	echo "signoff: the sign-off run and the project's own checks passed"
 
 # Hand-off views of the final layout
-.PHONY: views
-.PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256
+.PHONY: views handoff
+.PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256 $(VIEW_WORK_DIR)/constraints_%.sha256
 VIEW_FILES = flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
+VIEW_MODES = func shift mbist
 MODEL_CONSTRAINTS = $(CONSTRAINTS:constraints/%=$(VIEW_WORK_DIR)/constraints/%)
 
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
+views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
-    $(VIEW_WORK_DIR)/models.checked $(VIEW_WORK_DIR)/models.damage_checked
+    $(VIEW_WORK_DIR)/models.checked $(VIEW_WORK_DIR)/models.damage_checked \
+    $(VIEW_MODES:%=$(VIEW_WORK_DIR)/constraints_%.checked) $(VIEW_WORK_DIR)/constraints.damage_checked \
+    $(VIEW_WORK_DIR)/gds.checked $(VIEW_WORK_DIR)/gds.damage_checked
 
 # Hash the final database with the view scripts, so that the views follow each new layout
 $(VIEW_WORK_DIR)/abstract.sha256: FORCE | $(FINAL).odb
@@ -122,6 +125,9 @@ $(VIEW_WORK_DIR)/abstract.sha256: FORCE | $(FINAL).odb
 
 $(VIEW_WORK_DIR)/timing_model_%.sha256: FORCE | $(VIEWS_DIR)/$(TOP)_%.spef $(MODEL_CONSTRAINTS)
 	$(call hash_files,$(FINAL).odb $(VIEWS_DIR)/$(TOP)_$*.spef flow/timing_model.tcl flow/view_corner.tcl $(VIEW_FILES) $(MODEL_CONSTRAINTS))
+
+$(VIEW_WORK_DIR)/constraints_%.sha256: FORCE | $(FINAL).odb
+	$(call hash_files,$(FINAL).odb flow/view_constraints.tcl flow/corners.tcl $(VIEW_FILES) $(CONSTRAINTS))
 
 # Copy the constraints for the timing models without set_driving_cell. A timing model counts an
 # input's driving cell into every arc from that input, and the cell named is the slow library's.
@@ -138,3 +144,28 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL).odb
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL).odb
 	@mkdir -p $(@D)
 	cp $(FINAL).gds $@
+
+# Read the GDS back in KLayout: one top cell, the abstract's outline, every macro's layout
+PYTHON_EXE ?= python3
+$(VIEW_WORK_DIR)/gds.checked: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v scripts/check_gds
+	$(PYTHON_EXE) scripts/check_gds $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(MACROS) \
+	    > $(VIEW_WORK_DIR)/gds.checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/gds.checks.log; exit 1; }
+	@grep "^check_gds:" $(VIEW_WORK_DIR)/gds.checks.log
+	@touch $@
+
+# Read damaged copies of the GDS back, which pass only if each fault fails
+$(VIEW_WORK_DIR)/gds.damage_checked: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v scripts/check_gds
+	$(PYTHON_EXE) scripts/check_gds --damage --work $(VIEW_WORK_DIR) $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(MACROS) \
+	    > $(VIEW_WORK_DIR)/gds.damage_checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/gds.damage_checks.log; exit 1; }
+	@grep "^check_gds: the damaged" $(VIEW_WORK_DIR)/gds.damage_checks.log
+	@touch $@
+
+# Add the IR report of the last sign-off run to the hand-off, once that run is seen to have judged
+# this GDS. A failed report leaves no file behind.
+SIGNOFF_RUN = build/signoff/$(TOP)
+handoff: views
+	@rm -f $(VIEWS_DIR)/$(TOP)_ir.txt
+	scripts/check_run_gds $(SIGNOFF_RUN) $(VIEWS_DIR)/$(TOP).gds
+	scripts/ir_hotspots $(SIGNOFF_RUN) > $(VIEW_WORK_DIR)/ir.txt || { rm -f $(VIEW_WORK_DIR)/ir.txt; exit 1; }
+	mv $(VIEW_WORK_DIR)/ir.txt $(VIEWS_DIR)/$(TOP)_ir.txt
+	@echo "handoff: IR report of $(SIGNOFF_RUN) written to $(VIEWS_DIR)/$(TOP)_ir.txt"

@@ -1,4 +1,4 @@
-# Abstract, parasitics and constraints of muon_refit
+# Abstract and parasitics of muon_refit
 
 set flow [file dirname [info script]]
 set clock_tree_built 1
@@ -75,9 +75,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $views/${top}_$corner.spef
 }
 
-# Constrain the functional mode on the built tree and write the constraints for the top
+# Time the functional mode on the built tree
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-write_sdc $views/$top.sdc
-puts "views: functional constraints written to $views/$top.sdc"
 puts [format "views: setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" [sta::worst_slack -max] [sta::worst_slack -min]]
