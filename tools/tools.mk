@@ -43,8 +43,8 @@ $(FLOW_DIR)/%.equivalent: $(FLOW_DIR)/%.odb $(SYNTH_DIR)/$(TOP).v tools/equivale
 	tools/equivalence.sh $(FLOW_DIR)/$*.v $(SYNTH_DIR)/stages $(FLOW_DIR)/equivalence_$* "$(RTL_FILES)" "$(MACROS)" $(THREADS)
 	@touch $@
 
-# Hand-off views: the abstract, parasitics and constraints in one session
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(VIEW_WORK_DIR)/abstract.sha256
+# Hand-off views: the abstract and parasitics in one session
+$(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(VIEW_WORK_DIR)/abstract.sha256
 	@echo "views: flow/abstract.tcl from $(FINAL).odb, log in $(VIEW_WORK_DIR)/abstract.log"
 	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
 	    $(LAYPNR) -exit flow/abstract.tcl > $(VIEW_WORK_DIR)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/abstract.log; exit 1; }
@@ -56,6 +56,13 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_WORK_DIR)/timing_model_%.sha256
 	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK_DIR)/constraints/func.sdc THREADS=$(THREADS) \
 	    $(LAYPNR) -exit flow/timing_model.tcl > $(VIEW_WORK_DIR)/timing_model_$*.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/timing_model_$*.log; exit 1; }
 	@grep "^views:" $(VIEW_WORK_DIR)/timing_model_$*.log
+
+# Hand-off views: the constraints of one mode on the built tree
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_WORK_DIR)/constraints_%.sha256
+	@echo "views: flow/view_constraints.tcl in $*, log in $(VIEW_WORK_DIR)/constraints_$*.log"
+	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/view_constraints.tcl > $(VIEW_WORK_DIR)/constraints_$*.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/constraints_$*.log; exit 1; }
+	@grep "^views:" $(VIEW_WORK_DIR)/constraints_$*.log
 
 # Checks of the timing models, read back into a fresh session
 $(VIEW_WORK_DIR)/models.checked: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).lef flow/check_views.tcl flow/settings.tcl
@@ -69,4 +76,20 @@ $(VIEW_WORK_DIR)/models.damage_checked: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.l
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) THREADS=$(THREADS) VIEWS_DAMAGE=1 \
 	    $(LAYPNR) -exit flow/check_views.tcl > $(VIEW_WORK_DIR)/models.damage_checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/models.damage_checks.log; exit 1; }
 	@grep "^checks: the damaged" $(VIEW_WORK_DIR)/models.damage_checks.log
+	@touch $@
+
+# Checks of the abstract and the timing models with one mode's constraints, as the top times them
+$(VIEW_WORK_DIR)/constraints_%.checked: $(VIEWS_DIR)/$(TOP)_%.sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).lef \
+    flow/check_constraints.tcl flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) VIEW_MODE=$* THREADS=$(THREADS) \
+	    $(LAYPNR) -exit flow/check_constraints.tcl > $(VIEW_WORK_DIR)/constraints_$*.checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/constraints_$*.checks.log; exit 1; }
+	@grep "^checks:" $(VIEW_WORK_DIR)/constraints_$*.checks.log
+	@touch $@
+
+# Checks of a damaged copy of the functional constraints, which pass only if each fault fails
+$(VIEW_WORK_DIR)/constraints.damage_checked: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).lef \
+    flow/check_constraints.tcl flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK_DIR=$(VIEW_WORK_DIR) VIEW_MODE=func THREADS=$(THREADS) VIEWS_DAMAGE=1 \
+	    $(LAYPNR) -exit flow/check_constraints.tcl > $(VIEW_WORK_DIR)/constraints.damage_checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/constraints.damage_checks.log; exit 1; }
+	@grep "^checks: the damaged" $(VIEW_WORK_DIR)/constraints.damage_checks.log
 	@touch $@
