@@ -7,7 +7,24 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set failures {}
 
-# Read the views at the slow corner, the technology and cells from the flow platform as the layout
+# Pick the libraries of the corner asked for, slow by default. The fast SRAM views are
+# characterized at -55 C and the cells at -40 C.
+set corner slow
+if {[info exists env(CLOCK_TREE_CORNER)]} {
+    set corner $env(CLOCK_TREE_CORNER)
+}
+set corner_libraries {
+    slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+    typ {cells typ_1p20V_25C macros typ_1p20V_25C}
+    fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+if {![dict exists $corner_libraries $corner]} {
+    error "clock_tree_report: FAIL, no corner $corner, only [dict keys $corner_libraries]"
+}
+set cell_corner [dict get $corner_libraries $corner cells]
+set macro_corner [dict get $corner_libraries $corner macros]
+
+# Read the views at that corner, the technology and cells from the flow platform as the layout
 # was made with them, and the layout
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -18,13 +35,13 @@ foreach master $macro_masters {
         read_lef $kit/sg13g2_sram/lef/$master.lef
     }
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
 }
 read_def $def_file
 set block [ord::get_db_block]
-puts "clock_tree_report: $def_file read"
+puts "clock_tree_report: $def_file read at the $corner corner"
 
 # Read the functional constraints with the trees taken as built
 set clock_tree_built 1
@@ -42,7 +59,7 @@ if {$unrouted > 0} {
     error "clock_tree_report: FAIL, $unrouted clock nets have no wires: the layout is not routed"
 }
 
-# Extract the routed wires at the slow corner's rules
+# Extract the routed wires once. The rules are nominal, so every corner takes the wires as extracted.
 define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef_file [file rootname $report_file].spef
@@ -105,7 +122,9 @@ foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_clock_pin
 puts "clock_tree_report: [llength $macro_clock_pins] macro clock pins, [dict size $sink_pins] sink pins in all"
 
 # Measure each clock: insertion delay and skew over registers and macro clock pins, and the
-# port registers against the mean arrival of all its registers
+# port registers against the mean arrival of all its registers. The specification sets the limits
+# at the slow corner, so the other corners are reported without them.
+set judged [expr {$corner eq "slow"}]
 set insertion_limit 3.0
 set skew_limit 0.6
 set port_limit 0.3
@@ -165,13 +184,13 @@ foreach clock [all_clocks] {
 
     lappend lines [format "%-9s %6d %6d %9.3f %9.3f %7.3f %7.3f %6d %9.3f  %s" $clock_name [dict size $registers] [dict size $macro_pins] \
         $earliest $insertion $skew $mean $port_registers $port_worst $port_worst_pin]
-    if {$insertion > $insertion_limit} {
+    if {$judged && $insertion > $insertion_limit} {
         lappend failures [format "%s: insertion delay %.3f ns over %.1f ns" $clock_name $insertion $insertion_limit]
     }
-    if {$skew > $skew_limit} {
+    if {$judged && $skew > $skew_limit} {
         lappend failures [format "%s: skew %.3f ns over %.1f ns" $clock_name $skew $skew_limit]
     }
-    if {$port_worst > $port_limit} {
+    if {$judged && $port_worst > $port_limit} {
         lappend failures [format "%s: port register %s is %.3f ns from the mean arrival, over %.1f ns" $clock_name $port_worst_pin $port_worst $port_limit]
     }
 }
@@ -179,7 +198,7 @@ foreach clock [all_clocks] {
 # Write the table and fail on any miss
 set header [format "%-9s %6s %6s %9s %9s %7s %7s %6s %9s  %s" clock regs macros earliest insertion skew mean ports port_off "farthest port register"]
 set report [open $report_file w]
-puts $report "Clock trees of $def_file at the slow corner: late latencies of the rising source edge in ns, the SDC's late derate included"
+puts $report "Clock trees of $def_file at the $corner corner: late latencies of the rising source edge in ns, the SDC's late derate included"
 puts $report $header
 foreach line $lines {
     puts $report $line
@@ -198,4 +217,8 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
     error "clock_tree_report: [llength $failures] failures, see $report_file"
 }
-puts "clock_tree_report: all clocks within limits, table in $report_file"
+if {$judged} {
+    puts "clock_tree_report: all clocks within limits, table in $report_file"
+} else {
+    puts "clock_tree_report: measured at the $corner corner without the slow corner's limits, table in $report_file"
+}
