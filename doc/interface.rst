@@ -231,6 +231,24 @@ half of the entry. The staging register has no reset.
 A table access to a held lane waits until the lane has drained
 (``DRAINED``), so it never meets a candidate's read.
 
+Once the lane has drained, the table-load unit issues the access to it, and
+the access then takes four ``clk`` cycles on the lane's table port.
+
+=====  ======================================================================
+Cycle  Table port
+=====  ======================================================================
+1      The lane takes the access onto its macro pins
+2      The macro is enabled, and it reads or writes the entry at the next
+       edge
+3      The read word stands in the registers at the macro pins
+4      The word returns to the table-load unit, and the access ends at the
+       next edge
+=====  ======================================================================
+
+The lane counts cycles 2 and 3 as not drained, so a BIST engine that waits
+for the drain also waits until the word has reached the registers at the
+macro pins.
+
 
 Test access
 ===========
@@ -292,6 +310,49 @@ Bits 27:10 read 0 unless ``DONE`` reads 1. Test-Logic-Reset and
 ``jtag_trst_n`` clear the control bits.
 
 
+Resets
+======
+
+Each reset acts on its own domain, and the design plan gives what each one
+leaves running. Two parts of the AHB slave follow the core. The acknowledge
+synchronizer is a pair of ``hclk`` flops that bring in the core's acknowledge,
+and the core reset flag is the bit that ``STATUS.CORE_RESET`` shows. While the
+flag is set, every core-domain or table access ends with ERROR. A transfer is
+taken at the rising edge of ``hclk`` that samples its address phase.
+
+=================  ==========================  ==================================
+Event              Acknowledge synchronizer    Core reset flag
+=================  ==========================  ==================================
+``rst_n`` falls    Follows the core's          Set at once, however short the
+                   acknowledge, which the      pulse
+                   core reset clears
+``rst_n`` rises    Follows the core's          Still set for transfers taken at
+                   acknowledge                 the first three rising edges of
+                                               ``hclk`` after the rise (with
+                                               ``rst_n`` meeting setup to the
+                                               first); it clears once ``rst_n``
+                                               has passed a two-flop
+                                               synchronizer and the synchronized
+                                               acknowledge is low
+``hresetn`` falls  Both flops set to 1 at      Unchanged, since an AHB reset
+                   once, as if the core were   neither sets nor clears it
+                   acknowledging
+``hresetn`` low    Held at 1                   A set flag stays set
+``hresetn`` rises  Takes the core's            A set flag is still set for
+                   acknowledge at the first    transfers taken at the first
+                   rising edge of ``hclk``     three rising edges of ``hclk``
+                   and shows it from the       after the rise
+                   second
+=================  ==========================  ==================================
+
+So if the flag is set when ``hresetn`` falls, even in the last ``hclk`` cycle
+before it would have cleared, you still see it set after the AHB reset. A
+``STATUS`` read taken at one of the first three rising edges of ``hclk`` after
+``hresetn`` rises shows ``CORE_RESET`` at 1, and a core-domain or table access
+taken there ends with ERROR. Until the synchronizer shows the core's
+acknowledge low, the slave also starts no core request.
+
+
 When requests meet
 ==================
 
@@ -309,21 +370,28 @@ BIST start on a lane that software has not held   The start sets hold and ``TABL
 BIST start and ``LANE_CTRL`` write in one cycle   The start wins; the write ends with ERROR
 ``LANE_CTRL`` write clearing hold with            ERROR, nothing changes
 ``TABLES_INVALID`` set, or during a run
-Table access in flight when a BIST start          The access was accepted first and completes;
-arrives                                           the engine waits for its end, since it drains
-                                                  the lane's table port too
+Table access in flight when a BIST start          The access was accepted first and completes.
+arrives                                           The engine starts its entry guard at the edge
+                                                  at which the access ends, or where it would
+                                                  on an idle lane if that is later (table
+                                                  below)
 ``BEAMSPOT`` write in mid-traffic                 Each candidate uses one value, taken at edge 4
 ``SECTOR`` or ``LEVER`` write in mid-traffic      Each candidate uses the old or new value of
                                                   each register
 Core reset in mid-transfer                        The transfer ends with ERROR; the access may
                                                   or may not have taken effect
 Core reset shorter than one ``hclk`` period       The same: the flag is set asynchronously
-AHB access in the first ``hclk`` cycle after the  ERROR while the flag is set; served once it
-core reset ends                                   has cleared
+AHB access in the first ``hclk`` cycle after the  ERROR while the flag is set, which it is at
+core reset ends                                   the first three rising edges of ``hclk``;
+                                                  served once it has cleared
 AHB reset in mid-transfer                         The slave returns to idle; the core access may
                                                   still take effect; no other word changes
-AHB access in the first cycle after ``hresetn``   Taken and served
-rises
+AHB reset while the core reset flag is set        The flag stays set through the reset and for
+                                                  transfers taken at the first three rising
+                                                  edges of ``hclk`` after ``hresetn`` rises
+AHB access in the first cycle after ``hresetn``   Taken and served, except that a core-domain
+rises                                             or table access ends with ERROR while the
+                                                  core reset flag is set ("Resets")
 Candidate in the first cycles after ``rst_n``     Ignored up to edge 3 after ``rst_n`` rises;
 rises                                             accepted from edge 4
 TAP reset during a BIST run                       The run stops; hold and ``TABLES_INVALID``
@@ -333,3 +401,24 @@ TAP access in the first ``jtag_tck`` cycle after  Taken: the TAP leaves Test-Log
 Core reset during a BIST run                      The engine returns to idle; the tables are
                                                   invalid, and ``RUN`` at 1 does not restart it
 ================================================  =============================================
+
+A BIST start that meets a table access on its own lane takes effect as below.
+The cycles are those of the access on the lane's table port ("Tables"). On an
+idle lane, an engine that starts in the ``clk`` cycle ending at edge `n` begins
+its entry guard, with both memory enables low, at edge ``n + 1``.
+
+=======================  =====================================================
+Engine starts in         Outcome
+=======================  =====================================================
+A cycle before cycle 1   The engine is starting or busy when the table-load
+                         unit would issue the access, so the access ends with
+                         ERROR and changes nothing. The run begins as on an
+                         idle lane.
+Cycle 1                  The access completes, and the entry guard starts at
+                         the edge at which it ends, two cycles later than on
+                         an idle lane.
+Cycle 2                  The access completes, and the entry guard starts one
+                         cycle later than on an idle lane.
+Cycle 3 or 4             The access completes, and the run begins as on an
+                         idle lane.
+=======================  =====================================================
