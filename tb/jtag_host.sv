@@ -21,6 +21,9 @@ module jtag_host (
 
   real half_period = 50.0;
 
+  // Extra time that the next low phase of jtag_tck lasts, set by a run that places an update edge
+  real low_stretch_ns = 0.0;
+
   // The TAP as the host expects it
   tap_state_t state;
   logic [3:0] instruction;
@@ -62,7 +65,16 @@ module jtag_host (
     cut = 1'b0;
     forget();
     tck = 1'b0;
-    forever #(half_period) tck = ~tck;
+    forever begin
+      #(half_period);
+      tck = ~tck;
+
+      // Stretch this low phase once
+      if (!tck && low_stretch_ns > 0.0) begin
+        #(low_stretch_ns);
+        low_stretch_ns = 0.0;
+      end
+    end
   end
 
   // Test-Logic-Reset as the host expects it

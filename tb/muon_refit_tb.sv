@@ -32,6 +32,8 @@ module muon_refit_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  localparam real HCLK_PERIOD = 20.1;
+
   // Start hclk off the phase of clk, since the two are asynchronous
   // Its period of 20.1 ns, within 1% of the 20 ns, lets its phase drift against clk and jtag_tck. At
   // exactly 20 ns every edge of jtag_tck falls 6.7 ns from an edge of hclk, and a request launched by
@@ -39,7 +41,19 @@ module muon_refit_tb;
   initial begin
     hclk = 1'b0;
     #3.3;
-    forever #10.05 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // Record the last rising edge of each clock
+  realtime clk_rise_ns;
+  realtime hclk_rise_ns;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_rise_ns = $realtime;
   end
 
   // Drive rst_n from a module process, since Verilator does not wake the logic that reads a signal
@@ -1549,8 +1563,8 @@ module muon_refit_tb;
       #9.5;
       drive_core_reset(1'b1);
       ahb.transfer_now(1'b0, sector_address(2), 32'd0, 3'b010, 2'b10, data, response);
-      if (response == CUT || (response == OKAY && data != 32'd2)) begin
-        fail($sformatf("resets: SECTOR read after a short core reset gave %h %s", data, response.name()));
+      if (response != ERROR) begin
+        fail($sformatf("resets: SECTOR read in the first cycle after a short core reset gave %h %s, not ERROR", data, response.name()));
       end
       wait_core_ready();
       stop_traffic();
@@ -1583,6 +1597,41 @@ module muon_refit_tb;
       expect_read(drop_count_address(0), 32'd0, "resets, candidates at edges 1 to 3");
       expect_read(drop_count_address(1), 32'd1, "resets, candidate at edge 4");
       expect_read(drop_count_address(2), 32'd5, "resets, candidates at edges 1 to 8");
+
+      // The flag would clear at the third rising edge of hclk after rst_n rises, and hresetn falls just after
+      // the second. The flag must then stay set for transfers taken at the first three edges after hresetn
+      // rises, so the first and the third see it.
+      progress("resets: AHB reset in the last hclk cycle before the core reset flag clears");
+      for (int trial = 0; trial < 2; trial++) begin
+        @(posedge hclk);
+        #1.0;
+        drive_core_reset(1'b0);
+        reset_core_registers();
+        repeat (3) @(posedge hclk);
+        #5.0;
+        drive_core_reset(1'b1);
+        @(posedge hclk);
+        ahb.reset_bus(1, 1.0);
+        if (trial == 0) begin
+          for (int edge_index = 1; edge_index <= 3; edge_index += 2) begin
+            ahb.transfer_now(1'b0, STATUS_ADDRESS, 32'd0, 3'b010, 2'b10, data, response);
+            if (response != OKAY || data != 32'd1) begin
+              fail($sformatf("resets: STATUS read at edge %0d after hresetn, with the flag set when it fell, gave %h %s",
+                             edge_index, data, response.name()));
+            end
+          end
+        end else begin
+          begin_change(BEAMSPOT_REGISTER + 0, 32'h0000_0123);
+          ahb.transfer_now(1'b1, beamspot_address(0), 32'h0000_0123, 3'b010, 2'b10, data, response);
+          end_change(BEAMSPOT_REGISTER + 0, response == OKAY);
+          if (response != ERROR) begin
+            fail($sformatf("resets: BEAMSPOT write at edge 1 after hresetn, with the flag set when it fell, answered %s",
+                           response.name()));
+          end
+        end
+        wait_core_ready();
+      end
+      expect_read(beamspot_address(0), 32'd0, "resets, BEAMSPOT after the write refused for the flag");
 
       progress("resets: TAP reset in mid-traffic and in mid-shift");
       random_registers();
@@ -2217,6 +2266,192 @@ module muon_refit_tb;
     endtask
 
 
+    // BIST starts that meet a table access
+
+    // Lane 2 takes the table reads, and lane 0 starts with it as the reference. The run tests the momentum
+    // macros with background 1, and a TAP reset cuts both runs CUT_CYCLES cycles after the update edge.
+    localparam int ACCESS_ENTRY = 200;
+    localparam int CUT_CYCLES = 30;
+    localparam logic [7:0] MEET_CONTROL = {5'b01000, 2'd1, 1'b1};
+    localparam logic [31:0] MEET_BACKGROUND = 32'h5555_5555;
+
+    // Pick an edge of hclk at a fixed phase to clk
+    // The next edge of clk follows it by 0.4 of a period, so every read takes the same number of clk edges
+    // to reach the lane.
+    function automatic void access_edges(input realtime earliest_ns, output realtime hclk_ns, output realtime clk_ns);
+      realtime candidate;
+      realtime following;
+      real best;
+      candidate = hclk_rise_ns + HCLK_PERIOD * $ceil((earliest_ns - hclk_rise_ns) / HCLK_PERIOD);
+      best = clk_period;
+      for (int k = 0; k < 16; k++) begin
+        following = clk_rise_ns + clk_period * $ceil((candidate - clk_rise_ns) / clk_period);
+        if (following <= candidate) begin
+          following += clk_period;
+        end
+        if ((following - candidate - 0.4 * clk_period) ** 2 < best ** 2) begin
+          best = following - candidate - 0.4 * clk_period;
+          hclk_ns = candidate;
+          clk_ns = following;
+        end
+        candidate += HCLK_PERIOD;
+      end
+      if (best ** 2 > 0.25) begin
+        fail($sformatf("bist: no edge of hclk within 0.5 ns of its phase to clk, closest %0.2f ns away", best));
+      end
+    endfunction
+
+    // Fill the window with the complement
+    task automatic fill_meet_window(input int first, input int last);
+      for (int entry = first; entry <= last; entry++) begin
+        write_entry(0, MOMENTUM, entry, {32'd0, ~MEET_BACKGROUND});
+        write_entry(2, MOMENTUM, entry, {32'd0, ~MEET_BACKGROUND});
+      end
+    endtask
+
+    // Count the entries a cut run wrote
+    task automatic count_written(input int lane, input int first, input int last, output int written);
+      logic [63:0] word;
+      bit ok;
+      bit filled;
+      written = first;
+      filled = 1'b0;
+      for (int entry = first; entry <= last; entry++) begin
+        read_entry(lane, MOMENTUM, entry, word, ok);
+        if (ok && word[31:0] == MEET_BACKGROUND && !filled) begin
+          written = entry + 1;
+        end else if (ok && word[31:0] == ~MEET_BACKGROUND) begin
+          filled = 1'b1;
+        end else if (ok) begin
+          fail($sformatf("bist: lane %0d momentum entry %0d reads %h after a cut run", lane, entry, word[31:0]));
+        end
+        table_word[lane][MOMENTUM][entry] = word;
+      end
+      if (written == first || !filled) begin
+        fail($sformatf("bist: lane %0d wrote up to entry %0d, outside the entries %0d to %0d read", lane, written, first,
+                       last));
+      end
+      for (int entry = 0; entry < first; entry++) begin
+        table_word[lane][MOMENTUM][entry] = {32'd0, MEET_BACKGROUND};
+        table_known[lane][MOMENTUM][entry] = 1'b1;
+      end
+    endtask
+
+    // Start lanes 0 and 2 across a read
+    // The update edge falls delay_ns after the first edge of clk that follows the hclk edge taking the read.
+    task automatic start_across_access(input real delay_ns, input int first, input int last, output response_t response,
+                                       output int written [2]);
+      logic [3*28-1:0] registers;
+      logic [31:0] data;
+      bit was_cut;
+      int scans;
+      realtime shifted_ns;
+      realtime taken_ns;
+      realtime reference_ns;
+      realtime update_ns;
+      fill_meet_window(first, last);
+      jtag.load_instruction(MBIST_INSTRUCTION);
+      jtag.network_scan(3'b101, 24'd0, registers, was_cut);
+      scans = jtag.shifted;
+      fork
+        jtag.network_scan(3'b101, {MEET_CONTROL, 8'd0, MEET_CONTROL}, registers, was_cut);
+        begin
+          // Place the update edge
+          // It falls three half periods of jtag_tck after Exit1-DR, plus the stretch of the low phase between.
+          wait (jtag.shifted != scans);
+          shifted_ns = $realtime;
+          access_edges(shifted_ns + 160.0, taken_ns, reference_ns);
+          update_ns = reference_ns + delay_ns;
+          jtag.low_stretch_ns = update_ns - shifted_ns - 3.0 * jtag.half_period;
+          fork
+            begin
+              #(taken_ns - HCLK_PERIOD + 1.0 - $realtime);
+              ahb.transfer_now(1'b0, table_address(2, MOMENTUM, ACCESS_ENTRY, 0), 32'd0, 3'b010, 2'b10, data, response);
+            end
+            begin
+              #(update_ns + CUT_CYCLES * clk_period - $realtime);
+              jtag.pulse_reset(120.0, 25.0);
+            end
+          join
+        end
+      join
+      if (response == OKAY && data != table_word[2][MOMENTUM][ACCESS_ENTRY][31:0]) begin
+        fail($sformatf("bist: table read across a start gave %h, expected %h", data,
+                       table_word[2][MOMENTUM][ACCESS_ENTRY][31:0]));
+      end
+      if (response == CUT) begin
+        fail("bist: table read across a start was cut");
+      end
+      count_written(0, first, last, written[0]);
+      count_written(2, first, last, written[1]);
+    endtask
+
+    // Each start is a quarter of a clk period later than the one before. A start before the access reaches
+    // the lane's table port refuses it. A start in the access's first cycle waits for its end, two cycles
+    // longer than the reference lane, and one in the second cycle one cycle longer.
+    task automatic run_bist_meets_access();
+      localparam int TRIALS = 24;
+      response_t responses [TRIALS];
+      int delays [TRIALS];
+      int written [2];
+      int reference;
+      int first;
+      int last;
+      int taken;
+      real delay_ns;
+
+      progress("bist: TAP reset, then lanes 0 and 2 held with no traffic for starts across table reads");
+      jtag.pulse_reset(120.0, 25.0);
+      hold_lane(0);
+      hold_lane(2);
+      write_entry(2, MOMENTUM, ACCESS_ENTRY, {32'd0, $urandom()});
+      first = CUT_CYCLES - 12;
+      last = CUT_CYCLES + 3;
+      reference = -1;
+      // Sweep the start across the read
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        delay_ns = clk_period * (2.125 + 0.25 * trial);
+        start_across_access(delay_ns, first, last, responses[trial], written);
+        delays[trial] = written[0] - written[1];
+        progress($sformatf("bist: update %0.2f ns after the clk edge, table read %s, lane 0 wrote %0d entries, lane 2 %0d",
+                           delay_ns, responses[trial].name(), written[0], written[1]));
+        if (reference < 0) begin
+          reference = written[0];
+          first = reference - 5;
+          last = reference + 2;
+        end else if (written[0] != reference) begin
+          fail($sformatf("bist: lane 0 wrote %0d entries before the cut, not %0d as in the first start", written[0],
+                         reference));
+        end
+      end
+
+      // Check the delays against the rule
+      taken = -1;
+      for (int trial = 0; trial < TRIALS; trial++) begin
+        if (responses[trial] == OKAY && taken < 0) begin
+          taken = trial;
+        end
+        if (taken >= 0 && responses[trial] != OKAY) begin
+          fail($sformatf("bist: table read refused by a start %0d quarter cycles after one that it passed", trial - taken));
+        end
+        if (delays[trial] < 0 || delays[trial] > 2 || (taken < 0 && delays[trial] != 0)) begin
+          fail($sformatf("bist: start %0d delayed by %0d cycles against the reference lane, table read %s", trial,
+                         delays[trial], responses[trial].name()));
+        end
+        if (taken >= 0 && trial > taken
+            && (delays[trial] > delays[trial - 1] || delays[trial - 1] - delays[trial] > 1)) begin
+          fail($sformatf("bist: start %0d delayed %0d cycles, after %0d for the start a quarter cycle earlier", trial,
+                         delays[trial], delays[trial - 1]));
+        end
+      end
+      if (taken <= 0 || responses[TRIALS - 1] != OKAY || delays[TRIALS - 1] != 0) begin
+        fail("bist: the sweep of starts did not reach from before the table read to after its end");
+      end else if (delays[taken] != 2) begin
+        fail($sformatf("bist: a start in the first cycle of a table read delayed the run by %0d cycles, not 2",
+                       delays[taken]));
+      end
+    endtask
+
     // Watchdog and verdict
 
     task automatic finish_run(input bit carries_candidates);
@@ -2277,6 +2512,7 @@ module muon_refit_tb;
       "bist": begin
         runs.run_bist();
         runs.run_bist_starts();
+        runs.run_bist_meets_access();
       end
       default: fail($sformatf("no run named %s", test));
     endcase
