@@ -1,4 +1,4 @@
-# First power grid
+# Power grid
 
 # Join the supply pins of cells and macros to VDD and VSS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -9,13 +9,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Lay rails on Metal1 and straps on both top metals; Metal5 runs parallel to the rails and
-# cannot join them, so Metal5 straps stand only over the macros
+# Lay rails on Metal1 and straps on both top metals. Metal5 runs parallel to the rails and can
+# join them only at the TopMetal1 stacks, so Metal5 straps stand only over the macros: in a trial
+# run, core Metal5 straps changed the worst drop by under 0.2 mV and more than doubled the
+# overflow of global routing.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width [dict get $topmetal1_strap width] -pitch [dict get $topmetal1_strap pitch] -offset [dict get $topmetal1_strap offset]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width [dict get $topmetal2_strap width] -pitch [dict get $topmetal2_strap pitch] -offset [dict get $topmetal2_strap offset]
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Cross every macro's Metal4 supply pins with Metal5 straps; the core grid runs up to the macro
@@ -39,33 +41,130 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
     }
 }
 
-# Make the taps from the chip ring: pins on the outermost TopMetal2 straps of each rail, three north and two south
+# Make the taps from the chip ring, three on the north edge and two on the south, each a TopMetal2
+# pin at the die edge. VSS has the outermost straps, so its pins sit on stubs from them. A VDD stub
+# would have to cross that VSS strap, so each VDD pin is joined instead through a wide piece of
+# TopMetal1 laid over a VDD TopMetal1 strap, which passes under the VSS strap to the outermost VDD
+# strap; the VDD pin then takes the nearest VDD TopMetal1 strap, and the VSS pin stands beside it.
+set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    set straps {}
+set die_top [[$block getDieArea] yMax]
+set half [expr {round($tap_width * $micron / 2)}]
+set gap [expr {round($tap_strap_spacing * $micron)}]
+set depth [expr {round($tap_pin_depth * $micron)}]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+
+# Find each rail's straps on a layer, and the grid's largest TopVia2 array
+proc rail_shapes {net layer} {
+    set shapes {}
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            if {![$shape isVia] && [$shape getTechLayer] eq $topmetal2} {
-                lappend straps $shape
+            if {![$shape isVia] && [$shape getTechLayer] eq $layer} {
+                lappend shapes $shape
             }
         }
     }
-    set straps [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]}}}} $straps]
-    set tap_port [odb::dbBTerm_create $net [$net getName]]
-    $tap_port setSigType [$net getSigType]
-    $tap_port setIoType INOUT
-    $tap_port setSpecial
-    foreach {strap positions} [list [lindex $straps end] $taps_north [lindex $straps 0] $taps_south] {
-        foreach x $positions {
-            set center [expr {round(($core_margin_x + $x) * $micron)}]
-            set half [expr {round($tap_length * $micron / 2)}]
-            if {$center - $half < [$strap xMin] || $center + $half > [$strap xMax]} {
-                error "power grid: tap at x $x um lies off the [$net getName] strap at y [expr {[$strap yMin] / double($micron)}] um"
-            }
-            set tap [odb::dbBPin_create $tap_port]
-            odb::dbBox_create $tap $topmetal2 [expr {$center - $half}] [$strap yMin] [expr {$center + $half}] [$strap yMax]
-            $tap setPlacementStatus FIRM
+    return $shapes
+}
+set top_via ""
+foreach via [$block getVias] {
+    if {[[$via getTopLayer] getName] eq "TopMetal2" && [[$via getBottomLayer] getName] eq "TopMetal1" &&
+        ($top_via eq "" || [[$via getBBox] getDX] > [[$top_via getBBox] getDX])} {
+        set top_via $via
+    }
+}
+if {$top_via eq ""} {
+    error "power grid: the grid has no TopVia2 array to join the VDD taps with"
+}
+set via_width [[$top_via getBBox] getDX]
+set via_height [[$top_via getBBox] getDY]
+set via_pitch_x [expr {$via_width + round(1.1 * $micron)}]
+set via_pitch_y [expr {$via_height + round(1.1 * $micron)}]
+
+# Fill a box with TopVia2 arrays, spaced so that cuts of neighbouring arrays keep their spacing
+proc fill_top_vias {swire box} {
+    global top_via via_width via_height via_pitch_x via_pitch_y
+    lassign $box x1 y1 x2 y2
+    set columns [expr {max(1, ($x2 - $x1 + $via_pitch_x - $via_width) / $via_pitch_x)}]
+    set rows [expr {max(1, ($y2 - $y1 + $via_pitch_y - $via_height) / $via_pitch_y)}]
+    set x0 [expr {($x1 + $x2 - ($columns - 1) * $via_pitch_x) / 2}]
+    set y0 [expr {($y1 + $y2 - ($rows - 1) * $via_pitch_y) / 2}]
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            odb::dbSBox_create $swire $top_via [expr {$x0 + $column * $via_pitch_x}] [expr {$y0 + $row * $via_pitch_y}] STRIPE
         }
     }
-    puts "power grid: [$net getName] taps at y [expr {[[lindex $straps end] yMin] / double($micron)}] and [expr {[[lindex $straps 0] yMin] / double($micron)}] um"
+    expr {$rows * $columns}
+}
+
+# Find the outermost TopMetal2 strap of each rail at each edge
+foreach {name net} [list VDD $vdd VSS $vss] {
+    set straps [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]}}}} [rail_shapes $net $topmetal2]]
+    set outer($name,north) [lindex $straps end]
+    set outer($name,south) [lindex $straps 0]
+}
+if {[$outer(VSS,north) yMin] < [$outer(VDD,north) yMin] || [$outer(VSS,south) yMin] > [$outer(VDD,south) yMin]} {
+    error "power grid: VSS does not have the outermost TopMetal2 straps, which the taps assume"
+}
+set vdd_columns [lmap shape [rail_shapes $vdd $topmetal1] { expr {([$shape xMin] + [$shape xMax]) / 2} }]
+
+# Make the pins
+foreach {name net} [list VDD $vdd VSS $vss] {
+    set port($name) [odb::dbBTerm_create $net $name]
+    $port($name) setSigType [$net getSigType]
+    $port($name) setIoType INOUT
+    $port($name) setSpecial
+    set tap_wires($name) [odb::dbSWire_create $net ROUTED]
+}
+proc make_pin {name box} {
+    global port topmetal2
+    set pin [odb::dbBPin_create $port($name)]
+    odb::dbBox_create $pin $topmetal2 {*}$box
+    $pin setPlacementStatus FIRM
+}
+
+foreach {side positions} [list north $taps_north south $taps_south] {
+    foreach x $positions {
+        set planned [expr {round(($core_margin_x + $x) * $micron)}]
+
+        # Put the VDD pin on the nearest VDD TopMetal1 strap, and the VSS pin beside it
+        set column [lindex [lsort -command [list apply {{planned a b} { expr {abs($a - $planned) - abs($b - $planned)}}} $planned] $vdd_columns] 0]
+        set side_step [expr {$column > $planned ? -1 : 1}]
+        set vss_center [expr {$column + $side_step * (2 * $half + $gap + round(5 * $micron))}]
+        set vss_strap $outer(VSS,$side)
+        set vdd_strap $outer(VDD,$side)
+        if {$vss_center - $half < [$vss_strap xMin] || $vss_center + $half > [$vss_strap xMax]} {
+            error "power grid: VSS tap near x $x um lies off the VSS strap"
+        }
+        if {$side eq "north"} {
+            set vss_stub [list [expr {$vss_center - $half}] [$vss_strap yMin] [expr {$vss_center + $half}] $die_top]
+            set vss_pin [list [expr {$vss_center - $half}] [expr {$die_top - $depth}] [expr {$vss_center + $half}] $die_top]
+            set vdd_top [list [expr {$column - $half}] [expr {[$vss_strap yMax] + $gap}] [expr {$column + $half}] $die_top]
+            set vdd_pin [list [expr {$column - $half}] [expr {$die_top - $depth}] [expr {$column + $half}] $die_top]
+            set jumper [list [expr {$column - $half}] [$vdd_strap yMin] [expr {$column + $half}] $die_top]
+        } else {
+            set vss_stub [list [expr {$vss_center - $half}] 0 [expr {$vss_center + $half}] [$vss_strap yMax]]
+            set vss_pin [list [expr {$vss_center - $half}] 0 [expr {$vss_center + $half}] $depth]
+            set vdd_top [list [expr {$column - $half}] 0 [expr {$column + $half}] [expr {[$vss_strap yMin] - $gap}]]
+            set vdd_pin [list [expr {$column - $half}] 0 [expr {$column + $half}] $depth]
+            set jumper [list [expr {$column - $half}] 0 [expr {$column + $half}] [$vdd_strap yMax]]
+        }
+
+        # Draw the VSS stub and pin
+        odb::dbSBox_create $tap_wires(VSS) $topmetal2 {*}$vss_stub STRIPE
+        make_pin VSS $vss_pin
+
+        # Draw the VDD pin's TopMetal2, the TopMetal1 under it, and the arrays at both ends
+        odb::dbSBox_create $tap_wires(VDD) $topmetal2 {*}$vdd_top STRIPE
+        odb::dbSBox_create $tap_wires(VDD) $topmetal1 {*}$jumper STRIPE
+        set cuts [fill_top_vias $tap_wires(VDD) $vdd_top]
+        set strap_box [list [lindex $jumper 0] [$vdd_strap yMin] [lindex $jumper 2] [$vdd_strap yMax]]
+        foreach offset [list -$via_pitch_x $via_pitch_x] {
+            odb::dbSBox_create $tap_wires(VDD) $top_via [expr {$column + $offset}] [expr {([$vdd_strap yMin] + [$vdd_strap yMax]) / 2}] STRIPE
+        }
+        make_pin VDD $vdd_pin
+        puts [format "power grid: %s taps at x %.2f (VDD) and %.2f (VSS) um, %d TopVia2 arrays under the VDD pin" \
+            $side [expr {$column / double($micron)}] [expr {$vss_center / double($micron)}] $cuts]
+    }
 }

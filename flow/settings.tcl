@@ -80,14 +80,26 @@ set north_pins {
 set west_clock_pins {{clk rst_n} {964 1008}}
 set result_window_lane2 {485 565}
 
-# Power grid: rails, straps and the taps where each rail enters from the chip ring
+# Power grid: rails and straps. The drop of the first grid (4 um TopMetal1 and 5 um TopMetal2) was
+# spent 95% in the two top metals and the TopVia2 arrays between them, so both straps are 10 um.
+# TopMetal1 is offset 3 um from the first grid's place, so that no strap straddles the west edge of
+# the momentum tables, where its TopVia1 arrays met those of the macro straps.
 set rail_width 0.44
-set topmetal1_strap {width 4.0 pitch 75.0 offset 20.0}
-set topmetal2_strap {width 5.0 pitch 75.0 offset 10.0}
+set topmetal1_strap {width 10.0 pitch 75.0 offset 17.0}
+set topmetal2_strap {width 10.0 pitch 75.0 offset 10.0}
 set macro_strap {width 2.0 pitch 20.0 offset 5.0}
+
+# Power grid: cut columns of each via stack from the rails to TopMetal1. Under 10 um straps five
+# columns keep a stack 2 um wide, so it takes fewer Metal2 to Metal5 tracks than the first grid's
+# 4 um stacks. The stacks carry under 5% of the drop.
+set rail_stack_columns 5
+
+# Power grid: taps from the chip ring, as planned sites in core coordinates, and their pins
 set taps_north {383 1150 1916}
 set taps_south {460 1380}
-set tap_length 20.0
+set tap_width 40.0
+set tap_pin_depth 10.0
+set tap_strap_spacing 5.0
 
 # Scan: chains by clock, each at most this long; clk has some 8,100 registers and hclk under 400
 set scan_chains {clk {0 22} hclk {23 23}}
