@@ -101,3 +101,30 @@ Second review
      - A core reset sets hold and ``TABLES_INVALID`` for every lane.
      - ``test=resets``
 
+
+
+Power grid work
+===============
+
+The changes to the grid were checked the same way, by working the chip
+ring's connection and the plan's strap layers through the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PG-1
+     - The VDD taps sit on the outermost VDD TopMetal2 straps, which lie inside the outermost VSS straps on both edges. The chip ring reaches them on TopMetal2, the top layer, only across a VSS strap.
+     - high
+     - Every tap is a TopMetal2 pin at the die edge. VDD pins are joined through TopMetal1 laid over a VDD strap, which passes under the VSS strap.
+     - floorplan check (taps), IR drop in sign-off
+   * - PG-2
+     - The plan's core Metal5 straps run parallel to the rails and join them only at the TopMetal1 stacks, so they add no path where the drop is spent, and they take Metal5 tracks in lane 2's strip above the keep-out
+     - medium
+     - The core has no Metal5 straps; Metal5 stays over the macros. A trial run gave no gain in drop and 29 overflowing gcell edges against 12.
+     - run record "Power grid work"

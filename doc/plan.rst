@@ -507,13 +507,23 @@ between y 485 and 565). AHB, JTAG and scan pins are on the north edge.
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps
-(also across each macro, to tie its Metal4 ``VDD!``, ``VDDARRAY!`` and
-``VSS!`` pins), TopMetal1 straps north to south and TopMetal2 straps east to
-west. Only TopMetal2 crosses the keep-out. Each rail enters at five TopMetal2
-taps from the chip ring, three on the north edge (near x 383, 1,150 and
-1,916) and two on the south edge west of the keep-out (near x 460 and 1,380).
-These are the only power sources in sign-off.
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, TopMetal1
+straps north to south and TopMetal2 straps east to west, each 10 um wide at a
+pitch of 75 um for each rail. Metal5 straps cross each macro to tie its
+Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins to TopMetal1. The core has
+no Metal5 straps: Metal5 runs parallel to the rails and could join them only
+at the TopMetal1 stacks, and a trial run showed no gain in drop for twice
+the routing overflow (run record "Power grid work"). The stacks from the
+rails to TopMetal1 have five cut columns. Only TopMetal2 crosses the
+keep-out.
+
+Each rail enters at five taps from the chip ring, three on the north edge
+(planned near x 383, 1,150 and 1,916 in core coordinates) and two on the
+south edge west of the keep-out (near x 460 and 1,380). Each tap is a 40 by
+10 um TopMetal2 pin at the die edge. VSS has the outermost straps, and its
+pins sit on stubs from them. VDD pins are joined through TopMetal1 laid over a
+VDD strap, which passes under the outermost VSS strap. These pins are the only
+power sources in sign-off.
 
 Clock tree
 ----------

@@ -1,0 +1,131 @@
+=================
+Power grid work
+=================
+
+The first grid met the IR drop limit with little to spare. At 1.25 times the
+virus power the third whole sign-off (clean checkout of ``683ec56``) gave
+21.48 mV on VDD and 21.19 mV on VSS against 24 mV. The hot spots were at lane
+2's east end above the keep-out on VDD, and at the output formatter and the
+clock leaves beside it on VSS. This record tells where that drop was spent,
+what was changed because of it, and what it cost.
+
+Where the drop was spent
+========================
+
+``scripts/ir_hotspots`` splits the power lost in the grid by layer. It takes
+the current of each resistor from the sign-off run's current table, and the
+resistance from the technology LEF with the strap widths and via arrays of
+the final DEF. The lost power over the total current is the load-weighted
+mean drop, and it agrees with the run's own average drop to within 0.4 mV.
+On the first grid:
+
+=====================================  ==================  ==================
+Part of the grid                       VDD (mV, share)     VSS (mV, share)
+=====================================  ==================  ==================
+TopMetal2 straps (5 um)                4.21, 32%           3.95, 30%
+TopVia2 arrays (2 by 2 cuts)           2.63, 20%           2.60, 19%
+TopMetal1 straps (4 um)                5.80, 44%           6.19, 46%
+TopVia1 and Via1 to Via4 stacks        0.47, 4%            0.47, 4%
+Metal1 rails and macro straps          0.14, 1%            0.14, 1%
+Load-weighted mean                     13.24               13.36
+=====================================  ==================  ==================
+
+The drop was spent along the two top metals and in the TopVia2 arrays
+between them, which the 4 by 5 um crossings held to four cuts. The stacks
+down to the rails and the rails themselves took under 5%. The drop is mostly
+global: the mean over all pins was 12.85 mV on VDD against a worst of
+17.18 mV. The five taps of each rail carry 34 to 42 mA each, 187 mA in all.
+
+Changes
+=======
+
+Both top straps were widened from 4 and 5 um to 10 um at the same 75 um
+pitch. The crossings then take 5 by 5 TopVia2 arrays. TopMetal1 and TopMetal2
+carry no signals, so the wider straps take no routing tracks. The stacks from
+the rails to TopMetal1 were held to five cut columns, 2 um wide, where the
+first grid had 4 um stacks. They carry little of the drop, and narrower
+stacks leave more Metal2 to Metal5 tracks free.
+
+A first trial with 10 um straps also let the stacks widen to 10 columns. Its
+TopVia1 pads on Metal5 grew to 10 um, global routing overflowed on 24 gcell
+edges, and detailed routing left 19 violations. Those violations were all in
+the grid, where a 10 um TopMetal1 strap straddled the west edge of the
+momentum tables (x 408 um). There the rail stacks' TopVia1 arrays overlapped
+the arrays that tie the macro straps to TopMetal1. TopMetal1 now sits 3 um
+further west, clear of every macro edge.
+
+The VDD taps sat on the outermost VDD TopMetal2 straps, which lie inside the
+outermost VSS straps on both edges. The chip ring could not reach them on
+TopMetal2, the top layer, without crossing VSS. Every tap is now a 40 by 10 um
+TopMetal2 pin at the die edge. VSS pins sit on stubs from their outermost
+strap. Each VDD pin is joined through a 40 um piece of TopMetal1 laid over a
+VDD TopMetal1 strap, which passes under the VSS strap to the outermost VDD
+strap, with TopVia2 arrays at both ends. The VDD pin takes the VDD strap
+nearest the planned site, and the VSS pin stands 50 um beside it, both within
+40 um of the plan.
+
+Core Metal5 straps
+------------------
+
+The plan gave the grid Metal5 straps in the core, but Metal5 runs parallel to
+the rails and can join them only at the TopMetal1 stacks. A trial run laid
+1.6 um Metal5 straps between the rails at a pitch of 75.6 um, tied to
+TopMetal1, on the first grid and the signed-off netlist:
+
+================================  ==================  ==================
+Figure                            First grid          With core Metal5
+================================  ==================  ==================
+Worst drop VDD                    17.18 mV            17.32 mV
+Worst drop VSS                    16.95 mV            16.91 mV
+Global route overflow             12 gcell edges      29 gcell edges
+Router violations                 0                   0
+================================  ==================  ==================
+
+The straps changed the drop by less than the run-to-run spread of the
+layout, since everything below TopMetal1 carried under 5% of it. They more
+than doubled the overflow, most of it in lane 2's strip above the keep-out
+(the tightest area stayed near x 1,858, y 562 um). A placement of the
+straps over the rails, which would join them, stopped in the grid generator,
+which cut the rails under the straps and left channels it could not repair.
+The grid therefore keeps Metal5 over the macros only, and the plan says so.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First grid (``683ec56``)
+     - Trial A: 10 um straps, 10-column stacks, taps on the straps
+     - Grid of ``1df69ea``, trial on the signed-off netlist and tree
+   * - Worst drop VDD, at 1 and 1.25 times
+     - 17.18, 21.48 mV
+     - 8.51, 10.63 mV
+     - 9.79, 12.23 mV
+   * - Worst drop VSS, at 1 and 1.25 times
+     - 16.95, 21.19 mV
+     - 7.12, 8.90 mV
+     - 7.73, 9.66 mV
+   * - Mean over the pins, VDD and VSS
+     - 12.85, 13.01 mV
+     - 5.03, 5.08 mV
+     - 6.79, 5.31 mV
+   * - Global route overflow
+     - 12 gcell edges
+     - 24 gcell edges
+     - 10 gcell edges
+   * - Router violations
+     - 0
+     - 19, all in the grid
+     - 0
+
+The VDD pins at the die edge cost about 1.3 mV on VDD against trial A, whose
+taps sat on the straps. The TopMetal1 piece under each VDD pin and its arrays
+carry a whole tap's current. The VDD hot spot is still at lane 2's east end
+above the keep-out, but within 0.6 mV of lane 1's middle. On VSS the lane 1
+channel is now as high as the east end.
+
+The first grid's drop maps are ``doc/images/ir_drop_vdd_first_grid.png`` and
+``doc/images/ir_drop_vss_first_grid.png``, drawn by ``scripts/ir_hotspots
+--maps`` with 10 um pixels, blue at 0 and red at 19.2 mV.
