@@ -535,3 +535,20 @@ sinks, the macro pins included, with the fanout limit of 8 on clock nets too.
 The registers on the port paths of each clock lie within 300 ps of their mean
 arrival, so the tree balances the west link registers against the east result
 registers, 2,000 um apart. Port budgets count from that mean arrival.
+
+The ``clk`` tree is laid out from the floorplan rather than left to the
+builder. A ``sg13g2_buf_16`` root stands beside the ``clk`` pin on the west
+edge. It drives three lane drivers (``sg13g2_buf_16``) in the passage west of
+the row A macros, one at the middle height of each lane channel. Each driver
+runs east along its channel to a repeater and then to the lane's hub, which
+stands at the mean place of the lane's clock gates. The trunk nets are routed
+at twice the width and spacing of their layers. The hub drives the lane's
+clock gates directly, and one buffer for the lane's ungated registers and
+macro clock pins, so the gates are reached at about 0.6 ns and a gated
+subtree does not sit below a full-depth tree. The builder then builds each of
+the 14 branches below the hubs on its own, with leaves of at most eight sinks
+and a skew bound of 0.15 ns. It does not balance the branches against each
+other, so the flow puts ``sg13g2_buf_4`` cells in front of each early branch,
+one for each whole 0.13 ns of its lag behind the latest branch, 40 um apart to
+the west of it. ``hclk`` and ``jtag_tck`` are built first, by the builder
+alone, with their small trees in the north strip.

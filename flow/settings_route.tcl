@@ -15,14 +15,30 @@ set corner_capacitance {slow 1.12 fast 0.88}
 # Clock tree: leaves of eight sinks at most, since the cells' fanout limit of 8 holds on clock nets too
 set clock_cluster_size 8
 
-# Clock tree: skew bound for the builder, half the specification's 0.6 ns, which keeps the port
-# registers of each clock well within 300 ps of their mean arrival
-set clock_max_skew 0.3
+# Clock tree: skew bound for the builder within each branch below the clk trunk, and for the hclk and
+# jtag_tck trees. The branches are built one by one, so the clk trunk's padding evens them out after.
+set clock_max_skew 0.15
 
 # Clock tree: slew aimed at the register clock pins at the slow corner, in ns; the libraries' own aim
 # of 92.5 ps built trees 13 to 15 cells deep with 3.0 ns of insertion delay, and 0.12 ns took them
 # to 10 to 12 cells and about 2.4 ns, inside sign-off's 150 ps at the typical corner
 set clock_max_slew 0.12
+
+# Clock tree: cell of the clk trunk, and its wires at twice the width and spacing of the layers
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_rule {width *2 spacing *2}
+
+# Clock tree: x of the clk trunk's lane drivers, in core um, in the west passage past the row A macros
+set clock_lane_driver_x 40.0
+
+# Clock tree: cell that delays an early branch of clk, and its delay in ns at the slow corner as
+# measured in front of a clock gate or a trunk buffer
+set clock_padding_cell sg13g2_buf_4
+set clock_padding_step 0.13
+
+# Clock tree: distance in um between padding cells, which stand in a row west of the branch they delay,
+# so that they do not crowd the lane hub
+set clock_padding_spacing 40.0
 
 # Timing repair: hold margin in ns, kept in hand because hold into the SRAM inputs needs it
 set hold_margin 0.1
