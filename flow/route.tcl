@@ -88,11 +88,14 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 }
 
-# Repair timing on extracted wires, at sign-off's capacitance for each corner, and route again
+# Repair slew and timing on extracted wires, at sign-off's capacitance for each corner, and route
+# again; slew counts too, since a long net behind a small cell can meet timing and still miss it
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     read_extracted_wires
     lassign [report_slack extracted_$round] setup hold
-    if {$setup >= 0 && $hold >= 0} {
+    set slew_violations [sta::max_slew_violation_count]
+    puts "route: extracted_$round has $slew_violations pins over their slew limit"
+    if {$setup >= 0 && $hold >= 0 && $slew_violations == 0} {
         break
     }
     global_route -start_incremental
