@@ -8,6 +8,22 @@ source $flow/geometry.tcl
 set_routing_layers -signal $signal_layers
 set_thread_count $placement_threads
 
+# Keep the tie nets whole through the timing-driven placement. Its repairs would buffer a tie net
+# into a tree across the die, whose slew no later repair sees, since constant nets are not timed;
+# placement gives each tie load a tie cell of its own instead.
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+                lappend tie_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+}
+puts "global placement: [llength $tie_nets] tie nets kept whole"
+
 # Place globally, driven by timing and by routing congestion, which the strips of macros concentrate
 global_placement -density $place_density -timing_driven -routability_driven
 

@@ -10,6 +10,17 @@ set_thread_count $placement_threads
 set reports $env(STAGE_OUTPUT)_reports
 file mkdir $reports
 
+# Free the tie nets that global placement kept whole
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+    }
+}
+
 # Stitch the scan chains along the placement
 source $flow/scan_stitch.tcl
 
