@@ -29,6 +29,75 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Reach the first rail above the keep-out. The generator ends the TopMetal1 straps there one rail
+# of their net short, since a stack on the first rail would come within spacing of the keep-out.
+# That VDD rail was then fed along Metal1 from west of the keep-out, 2 mV worse than any other row.
+# Under each such strap a Metal2 link joins the first rail to the stack on the next rail of the net.
+set keepout_dbu [dbu_box $keepout]
+set metal1 [$tech findLayer Metal1]
+set metal2 [$tech findLayer Metal2]
+set topmetal1 [$tech findLayer TopMetal1]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set rails {}
+    set straps {}
+    set first_vias {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [$shape getBlockVia]
+                if {$via ne "NULL" && [$via getBottomLayer] eq $metal1} {
+                    lappend first_vias [list $swire $shape]
+                }
+            } elseif {[$shape getTechLayer] eq $metal1} {
+                lappend rails $shape
+            } elseif {[$shape getTechLayer] eq $topmetal1} {
+                lappend straps $shape
+            }
+        }
+    }
+    foreach strap $straps {
+        if {[$strap xMin] < [lindex $keepout_dbu 0] || [$strap yMin] < [lindex $keepout_dbu 3] ||
+            [$strap yMin] > [lindex $keepout_dbu 3] + round(10 * $micron)} {
+            continue
+        }
+        set center [expr {([$strap xMin] + [$strap xMax]) / 2}]
+
+        # Find the strap's lowest Via1 array, and the rails of the net between it and the keep-out
+        set lowest ""
+        foreach entry $first_vias {
+            lassign $entry swire via
+            lassign [$via getViaXY] x y
+            if {$x == $center && ($lowest eq "" || $y < [lindex [[lindex $lowest 1] getViaXY] 1])} {
+                set lowest $entry
+            }
+        }
+        if {$lowest eq ""} {
+            error "power grid: the [$net getName] strap at x [expr {$center / double($micron)}] um has no stack"
+        }
+        lassign $lowest swire via
+        set block_via [$via getBlockVia]
+        lassign [$via getViaXY] x top_y
+        set half_width 0
+        foreach box [$block_via getBoxes] {
+            if {[$box getTechLayer] eq $metal2} {
+                set half_width [expr {max($half_width, [$box getDX] / 2)}]
+            }
+        }
+        foreach rail $rails {
+            set rail_y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+            if {$rail_y <= [lindex $keepout_dbu 3] || $rail_y >= $top_y || [$rail xMax] < $center + $half_width} {
+                continue
+            }
+            odb::dbSBox_create $swire $block_via $center $rail_y STRIPE
+            odb::dbSBox_create $swire $metal2 [expr {$center - $half_width}] [expr {$rail_y - round(0.145 * $micron)}] \
+                [expr {$center + $half_width}] [expr {$top_y + round(0.145 * $micron)}] STRIPE
+            puts [format "power grid: %s rail at y %.2f um linked on Metal2 (%.2f um wide) to the stack at y %.2f um, x %.2f um" \
+                [$net getName] [expr {$rail_y / double($micron)}] [expr {2 * $half_width / double($micron)}] \
+                [expr {$top_y / double($micron)}] [expr {$center / double($micron)}]]
+        }
+    }
+}
+
 # Stop if any grid shape below TopMetal2 reaches into the keep-out
 set keepout_dbu [dbu_box $keepout]
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
