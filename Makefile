@@ -16,7 +16,7 @@ VIEW_CORNERS = slow typ fast
 
 include tools/tools.mk
 
-.PHONY: synth floorplan global_place place check_flow layout_image FORCE
+.PHONY: synth floorplan global_place place check_flow layout_image routed_image FORCE
 .PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
 .SECONDEXPANSION:
 
@@ -37,6 +37,13 @@ layout_image: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_place.def LAYOUT_IMAGE=doc/images/placed.png THREADS=$(THREADS) \
 	    timeout 600 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 	@grep "^layout picture" $(FLOW_DIR)/layout_image.log
+
+# Draw the routed layout for the README, smaller than the placement
+routed_image: $(FLOW_DIR)/6_final.odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=doc/images/routed.png LAYOUT_RESOLUTION=6 LAYOUT_ROUTED=1 THREADS=$(THREADS) \
+	    timeout 900 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1 || { tail -20 $(FLOW_DIR)/routed_image.log; exit 1; }
+	@grep "^layout picture" $(FLOW_DIR)/routed_image.log
 
 # Stages and their inputs beside the database of the stage before
 FLOW_FILES = flow/settings.tcl flow/views.tcl flow/design.tcl flow/geometry.tcl $(CONSTRAINTS)

@@ -25,12 +25,17 @@ dict for {lane spec} $lanes {
     }
 }
 
-# Hide the supply wiring, which covers the cells, and colour each lane's cells
+# Hide the supply wiring, which covers the cells, and colour each lane's cells; a routed picture
+# shows the signal wires instead
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Regions" visible true
-dict for {lane spec} $lanes {
-    select -type Inst -name "u_lane$lane/*" -highlight $lane
+if {[info exists env(LAYOUT_ROUTED)]} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+} else {
+    gui::set_display_controls "Misc/Regions" visible true
+    dict for {lane spec} $lanes {
+        select -type Inst -name "u_lane$lane/*" -highlight $lane
+    }
 }
 
 # Save the whole die
