@@ -1,0 +1,529 @@
+=============================================
+Muon segment refit block: integration notes
+=============================================
+
+``muon_refit`` is a hard block in IHP SG13G2 that refits the muon candidates of
+three sector links at 143 MHz. Candidates come in from the west, results leave
+to the east, and the AHB-Lite, JTAG and scan ports are on the north edge. The
+south-east corner is left empty for the chip's process and temperature monitor.
+
+Every figure below comes from the layout of release 1.0 (tag ``v1.0``), in
+the working build that the flow made before the tag and that its partial
+sign-off runs judged. The release run rebuilt it from a clean checkout
+(run record "Release 1.0"). Each table names the part of the run it is taken
+from. The function, the ports and the registers are defined in the design
+plan and the interface specification.
+
+
+Outline
+=======
+
+The origin is the south-west corner of the die, and every coordinate below is
+in um from it. The abstract has no ``ORIGIN`` or ``SYMMETRY`` statement. Place
+the block unrotated (R0), since the pin sides, the keep-out and the supply taps
+are given for that orientation.
+
+=========  ====================  ============================  =============
+Box        Width x height (um)   South-west corner (um)        Area (mm2)
+=========  ====================  ============================  =============
+Die        2,319.36 x 1,939.14   (0, 0)                        4.498
+Core       2,299.20 x 1,916.46   (10.08, 11.34)                4.406
+=========  ====================  ============================  =============
+
+The sizes come from ``build/views/muon_refit.lef`` and the final DEF. The
+core is 4,790 sites of 0.48 um by 507 rows of 3.78 um. The cells and macros
+fill 52.8% of the core less the keep-out, by the floorplan check.
+
+
+Pins
+====
+
+The 691 signal pins stand on the west, east and north edges, and the two
+supplies have their pins at the north and south edges (see "Supply taps" below). West
+and east pins are 0.72 by 0.20 um rectangles on Metal3 at a pitch of 0.84 um
+or more. North pins are 0.20 by 0.72 um rectangles on Metal2 at a pitch of
+0.96 um or more. Within each group the pin placer has set the order of the
+bits, which does not follow the bit index, so take each bit's place from the
+abstract. The tables give the span that each group takes.
+
+West edge (Metal3), north to south:
+
+=====================  ====================  ==================================
+Pins                   y (um)                Note
+=====================  ====================  ==================================
+``link0_valid``        1,668.66
+``link0_data[111:0]``  1,379.70 to 1,598.10
+``link1_data[111:0]``  884.10 to 1,131.06    ``link1_valid`` at 1,093.26
+``rst_n``, ``clk``     1,019.34, 1,018.50    Within the span of ``link1_data``
+``link2_valid``        575.82
+``link2_data[111:0]``  139.86 to 553.14
+=====================  ====================  ==================================
+
+East edge (Metal3), north to south:
+
+=====================  ====================  ==================================
+Pins                   y (um)                Note
+=====================  ====================  ==================================
+``res0_data[63:0]``    1,524.18 to 1,686.30  ``res0_valid`` at 1,592.22
+``res1_data[63:0]``    871.50 to 1,131.06    ``res1_valid`` at 959.70
+``res2_data[63:0]``    501.06 to 575.82      ``res2_valid`` at 548.10
+=====================  ====================  ==================================
+
+North edge (Metal2), west to east:
+
+=================================  ====================  ========================
+Pins                               x (um)                Note
+=================================  ====================  ========================
+AHB-Lite, every pin                338.40 to 1,432.80    ``hclk`` at 1,030.56,
+                                                         ``hresetn`` at 1,041.12
+``jtag_tdo``, ``jtag_tdo_en``,     1,488.48 to 1,492.32  In this order, 0.96 um
+``jtag_tms``, ``jtag_tdi``,                              apart
+``jtag_trst_n``
+``jtag_tck``                       1,523.04
+``scan_mode``                      1,652.64
+``scan_in[23:0]``,                 1,653.60 to 2,198.88  ``scan_out`` between
+``scan_out[23:0]``, ``scan_en``                          1,671.84 and 1,693.92,
+                                                         ``scan_en`` at 2,137.44
+=================================  ====================  ========================
+
+The places come from ``build/views/muon_refit.lef``.
+The AHB bits
+are mixed along their span, so ``haddr``, ``hwdata`` and ``hrdata`` do not
+each take a span of their own.
+
+
+Keep-out
+========
+
+The keep-out is the south-east corner of the block, from x 1,849.48 um to the
+east edge and from the south edge to y 490.44 um (469.88 by 490.44 um). In the
+core it is 459.8 by 479.1 um, a fifth of the core's width by a quarter of its
+height. The block has no cell, pin, signal wire or via in it, and no shape on
+Metal1 to TopMetal1.
+
+=============  ===========================================================
+Layer          In the keep-out
+=============  ===========================================================
+Metal1 to      Free for the chip. The process and temperature monitor and
+TopMetal1      its wiring go here, with their vias up to TopVia1.
+TopMetal2      The block's. Its east-west supply straps, 10 um wide at a
+               pitch of 75 um for each rail, cross the keep-out to the
+               east end of the grid. Put no TopVia2 or TopMetal2 of the
+               chip there.
+=============  ===========================================================
+
+The abstract opens the keep-out on Metal1 to TopMetal1 and blocks it on
+TopMetal2 alone, with two obstruction rectangles on each of those six layers,
+(0, 0) to (1,849.48, 1,939.14) and (1,849.48, 490.44) to (2,319.36,
+1,939.14).
+
+
+Layers
+======
+
+The block uses every routing layer of the kit, so the chip routes over it on
+none of them.
+
+==========  ===============================  ===================================
+Layer       Signals                          Supply grid
+==========  ===============================  ===================================
+Metal1      Pins inside the cells only       Rails on every row, 0.44 um
+Metal2      Routed (829 mm), north pins      Links from the first rail above
+                                             the keep-out to the grid
+Metal3      Routed (1,921 mm), west and      None
+            east pins
+Metal4      Routed (1,147 mm)                Supply pins of the macros
+Metal5      Routed (2,055 mm)                Straps across each macro, 2 um at
+                                             a pitch of 20 um
+TopMetal1   None                             North-south straps, 10 um at a
+                                             pitch of 75 um for each rail
+TopMetal2   None                             East-west straps, 10 um at a
+                                             pitch of 75 um for each rail, and
+                                             the supply pins
+==========  ===============================  ===================================
+
+The wire lengths are the sign-off's layout figures.
+The abstract blocks Metal1 to TopMetal2 over the whole block, less the
+keep-out below TopMetal2 as described above.
+
+
+Supply taps
+===========
+
+Each rail enters at five taps, three on the north edge and two on the south
+edge, west of the keep-out. A tap is a TopMetal2 pin of 40 by 10 um at the
+die edge. The taps are the only supply sources of the sign-off's IR
+analysis, so connect the chip's ring to all ten of them, on TopMetal2 from
+outside the outline.
+
+=====  ===============  ==========  ==========  =============
+Rail   Tap              x (um)      y (um)      Current (mA)
+=====  ===============  ==========  ==========  =============
+VDD    north, west      364.6       1,934.1     34.9
+VDD    north, middle    1,189.6     1,934.1     35.9
+VDD    north, east      1,939.6     1,934.1     34.4
+VDD    south, west      439.6       5.0         39.6
+VDD    south, east      1,414.6     5.0         41.1
+VSS    north, west      414.6       1,934.1     35.3
+VSS    north, middle    1,139.6     1,934.1     33.5
+VSS    north, east      1,889.6     1,934.1     33.5
+VSS    south, west      489.6       5.0         40.9
+VSS    south, east      1,364.6     5.0         42.7
+=====  ===============  ==========  ==========  =============
+
+The positions are the pins' centres. The currents were summed by
+``scripts/ir_hotspots`` over the edges of each pin in the current table of
+the sign-off IR analysis, at the virus power of 223.2 mW (typical corner).
+Each rail carries 186.0 mA in all, and 232.5 mA at 1.25 times the virus
+power.
+
+The VSS pins sit on stubs from the outermost VSS straps. The VDD straps lie
+inside those, so each VDD pin is joined through a 40 um piece of TopMetal1
+laid over a VDD TopMetal1 strap, which passes under the outermost VSS strap
+to the outermost VDD strap. Keep the chip's TopMetal2 to the pins' width as
+it reaches them, and keep 5 um from the block's straps.
+
+
+Clocks and port budgets
+=======================
+
+The three clocks are mutually asynchronous, and each has its own tree inside
+the block. The ``clk`` tree has a designed trunk: a root beside the ``clk``
+pin, a driver for each lane in the passage west of the row A macros, and a
+hub for each lane at its clock gates (design plan, "Clock tree").
+
+======================  ========  ===================================
+Clock (port)            Period    Drives
+======================  ========  ===================================
+``clk``                 7.0 ns    Links, lanes, results, BIST engines
+``hclk``                20.0 ns   AHB slave and register file
+``jtag_tck``            100.0 ns  TAP and the IEEE 1687 network
+======================  ========  ===================================
+
+Each port budget counts from the mean clock arrival at the port registers of
+its clock, not from the clock pin. The block's own constraints set every
+input and output delay against the clock at a port register whose arrival
+lies nearest that mean. The spread of the port registers about the mean is
+already inside the block's timing, so you do not budget it again.
+
+===================================  ============  ============  ==========  ===========
+Ports                                Clock         Input, max    Input, min  Output, max
+===================================  ============  ============  ==========  ===========
+Sector links                         ``clk``       2.8 ns        0.1 ns
+``rst_n``                            ``clk``       2.8 ns        0.0 ns
+Results                              ``clk``                                 3.5 ns
+AHB-Lite                             ``hclk``      9.0 ns        0.1 ns      9.0 ns
+JTAG                                 ``jtag_tck``  45.0 ns       0.1 ns      45.0 ns
+``scan_en``, ``scan_mode``           ``clk``       2.8 ns        0.0 ns
+``scan_in``, ``scan_out`` in shift   ``clk``,      16.0 ns       0.0 ns      16.0 ns
+                                     ``hclk``
+===================================  ============  ============  ==========  ===========
+
+Output minimums are 0 ns. Chain 23 of the scan is timed on ``hclk`` and the
+other chains on ``clk``. The budgets are those of the func and shift
+constraints.
+
+The insertion delay and the mean arrival at the port registers change with
+the corner:
+
+============  ======  =========  ==========  =======  ==============  ==============
+Clock         Corner  Earliest   Insertion   Skew     Mean at port    Farthest port
+                      sink (ns)  delay (ns)  (ns)     registers (ns)  register from
+                                                                      the mean (ns)
+============  ======  =========  ==========  =======  ==============  ==============
+``clk``       slow    1.719      2.032       0.313    1.895           0.183
+``clk``       typ     1.086      1.404       0.318    1.220           0.186
+``clk``       fast    0.730      1.045       0.315    0.839           0.184
+``hclk``      slow    0.919      1.003       0.084    0.957           0.047
+``hclk``      typ     0.600      0.642       0.042    0.599           0.029
+``hclk``      fast    0.399      0.443       0.044    0.396           0.027
+``jtag_tck``  slow    1.413      1.628       0.215    1.468           0.149
+``jtag_tck``  typ     0.984      1.113       0.129    0.968           0.089
+``jtag_tck``  fast    0.736      0.838       0.102    0.682           0.073
+============  ======  =========  ==========  =======  ==============  ==============
+
+Columns 3 to 5 and the last come from ``scripts/clock_tree_report`` on the
+final DEF, with ``--corner typ`` and ``--corner fast`` for the typical and
+fast corners. They are late latencies of the rising edge with the
+constraints' late derate of 1.05, over the register and macro clock pins,
+with the wires as extracted. The mean at the port registers comes from the
+sign-off clock check, which takes each latency midway between early and late
+and scales the wire capacitance by 1.12, 1.0 and 0.88. The corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the
+SRAM views at -55 C).
+
+The budgets therefore assume that the chip's register at the other end of a
+port path is clocked at the block's mean arrival, which comes 1.895 ns
+(slow) to 0.839 ns (fast) after the edge at the ``clk`` pin. When you build
+the chip's clock tree, give each clock pin of the block that mean arrival as
+its insertion delay at each corner, so that the pin is fed that much earlier
+than the neighbouring registers. The change of the mean arrival across the
+corners, 1.056 ns on ``clk``, must be tracked by your own tree or budgeted as
+skew between the block and its neighbours.
+
+
+Resets
+======
+
+Each clock domain has its own reset, and a reset of one domain leaves the
+other two running. The resets may be released in any order.
+
+=================  ============  =======================================================
+Reset              Clock         Assertion and release
+=================  ============  =======================================================
+``rst_n``          ``clk``       Asserted asynchronously. Two flops release it at the
+                                 second rising edge of ``clk`` after ``rst_n`` rises,
+                                 and the SRAM controls one cycle later. The first
+                                 candidate taken is the one at the fourth rising edge
+                                 after ``rst_n`` rises. The pin is timed by a maximum
+                                 delay of 7.0 ns.
+``hresetn``        ``hclk``      Asserted asynchronously and released synchronously to
+                                 ``hclk``, as AHB-Lite requires, so you synchronize it
+                                 in the chip. Its release is timed by recovery and
+                                 removal checks. The first address phase after it is
+                                 taken.
+``jtag_trst_n``    ``jtag_tck``  Asserted asynchronously. Release it with ``jtag_tms``
+                                 high. Its release is timed by recovery and removal
+                                 checks.
+=================  ============  =======================================================
+
+After a core reset every lane is held with ``TABLES_INVALID`` set, and AHB
+accesses to the core domain end with ERROR while ``STATUS.CORE_RESET`` reads
+1. To bring the block up, start the clocks, release the three resets, wait for
+``CORE_RESET`` to read 0, load each lane's tables, write ``0x3`` and then
+``0x0`` to its ``LANE_CTRL``, and set ``SECTOR``, ``BEAMSPOT`` and ``LEVER``.
+The SRAM contents survive every reset. What each reset does alone is given in
+the design plan, "Clocks, resets and modes", and the interface specification,
+"Resets" and "When requests meet". An AHB reset leaves the core reset flag as
+it is, and the flag still reads 1 for the first three ``hclk`` edges after
+either reset ends.
+
+
+Modes
+=====
+
+=======  ===============================================  ===============================
+Mode     How you enter it                                 Clocks
+=======  ===============================================  ===============================
+func     ``scan_en`` 0, ``scan_mode`` 0                   ``clk`` 7.0 ns, ``hclk`` 20 ns,
+                                                          ``jtag_tck`` 100 ns
+shift    ``scan_en`` 1, ``scan_mode`` 1, ``rst_n`` and    ``clk`` and ``hclk`` 40 ns,
+         ``hresetn`` held high                            ``jtag_tck`` 100 ns
+mbist    As func, with a run started through the TAP      As func
+         (see "Memory BIST" below)
+=======  ===============================================  ===============================
+
+Tie ``scan_en`` and ``scan_mode`` low in functional use. ``scan_mode`` bypasses
+the core reset synchronizers, so in shift mode ``rst_n`` resets the core flops
+directly. ``scan_en`` opens every clock gate.
+
+
+Scan chains
+===========
+
+=========  ========  ========================  ==================================
+Chains     Clock     Flops per chain           Ports
+=========  ========  ========================  ==================================
+0 to 21    ``clk``   358                       ``scan_in[n]`` to ``scan_out[n]``
+22         ``clk``   338                       ``scan_in[22]`` to ``scan_out[22]``
+23         ``hclk``  166                       ``scan_in[23]`` to ``scan_out[23]``
+=========  ========  ========================  ==================================
+
+The lengths come from the scan shift check (``scripts/scan_shift``), which
+flushed every chain of the final netlist at a 40 ns period. The chains hold 8,380 flops of the
+type ``sg13g2_sdfrbpq_1``, and each stays in one clock domain. The 173 flops
+of the TAP and the IEEE 1687 network on ``jtag_tck`` are not scanned. Shift at
+25 MHz with both ``clk`` and ``hclk`` running.
+
+
+Memory BIST
+===========
+
+Each lane has a March C- engine that tests its five SRAM macros at speed on
+``clk``. You reach the engines from the TAP, and no AHB access is needed. The
+instruction codes, the SIB order and the register fields are defined in the
+interface specification, "Test access" ("TAP", "IEEE 1687 network" and "BIST
+register"), and the run sequence in the design plan, "Test access", "Memory
+BIST".
+
+======================  ====================================================
+Item                    Value
+======================  ====================================================
+Instruction register    4 bits, shifted least significant bit first,
+                        captures ``0101``
+``MBIST``               ``0100``
+``IDCODE``              ``0001``, value ``0x14D52001``, selected in
+                        Test-Logic-Reset
+``BYPASS``              ``1111`` and every other code
+Network under MBIST     ``jtag_tdi``, SIB 0, SIB 1, SIB 2, ``jtag_tdo``
+BIST register           28 bits per lane, bit 0 nearest ``jtag_tdo``
+======================  ====================================================
+
+=======  ================  =================================================
+Bits     Field             Use
+=======  ================  =================================================
+0        ``RUN``           Write 1 to start a run, 0 to stop it
+2:1      ``BACKGROUND``    Background pattern, 0 to 3
+7:3      ``MASK``          Bit ``3+k`` selects macro `k` (0 alignment,
+                           1 fit_curvature, 2 fit_phi, 3 momentum, 4 window)
+8        ``BUSY``          A run is in progress
+9        ``DONE``          The last run ended without a stop
+14:10    ``MACRO_DONE``    Macro `k` was tested
+19:15    ``MACRO_FAIL``    Macro `k` failed a read
+27:20    ``FAIL_ADDR``     Address of the first failing read
+=======  ================  =================================================
+
+To test every macro of the three lanes:
+
+#. Reset the TAP with ``jtag_trst_n`` or five cycles of ``jtag_tms`` high, and
+   keep ``clk`` running in func mode.
+#. Load ``0100`` (``MBIST``) into the instruction register.
+#. Scan 3 bits of 1 into the data register. This opens the three SIBs from
+   the next Capture-DR on, and the path becomes 87 bits long.
+#. Scan 87 bits that keep every SIB at 1 and write ``RUN`` 1, ``BACKGROUND``
+   and ``MASK`` ``11111`` into each lane's register. The bits go in, first to
+   last, as SIB 2, lane 2's bits 0 to 27, SIB 1, lane 1's bits 0 to 27, SIB 0,
+   lane 0's bits 0 to 27, and come out in the same order.
+#. Wait at least 2,600 ``clk`` cycles (about 18 us), then scan the same 87
+   bits again, with ``RUN`` still 1, until ``DONE`` reads 1 in every lane.
+#. A lane passes when ``DONE`` is 1, ``MACRO_DONE`` equals ``MASK`` and
+   ``MACRO_FAIL`` is 0. Bits 27:10 read 0 while ``DONE`` is 0.
+#. Write ``RUN`` 0 before the next run, since only a rising ``RUN`` starts one.
+
+A run sets the lane's hold bit and ``TABLES_INVALID``, and leaves every word
+of the tested macros holding the background. Software must reload the tables
+and release the lanes afterwards, as after a reset. The manufacturer field of
+``IDCODE`` is a parameter of the TAP, and the hardened block has it at 0, so
+another value needs a new build of the block. BIST through the TAP passes in
+simulation of the routed netlist in the sign-off's gate-level runs, from three
+random starts and from all ones.
+
+
+Timing models and hand-off files
+================================
+
+``make views`` writes the hand-off views of the final layout to
+``build/views/``, and reads each one back with the tool that would take it
+in. ``make handoff``, after a sign-off run, adds that run's IR report. They
+are built, not kept in the repository.
+
+====================================  ==============================================  ==============================
+File                                  Content                                         Read back by
+====================================  ==============================================  ==============================
+``muon_refit.gds``                    Final layout with the cells' and macros'        KLayout: one top cell, the
+                                      layouts                                         abstract's outline, each macro
+``muon_refit.lef``                    Abstract with every pin, the supply pins and    Static timing, with the models
+                                      the layer blockages                             and each mode's constraints
+``muon_refit.v``                      Final netlist, fill cells left out              The GDS check (macro count)
+``muon_refit_slow.lib``,              Timing model of the func mode at the slow,      Static timing, fresh sessions,
+``muon_refit_typ.lib``,               typical and fast corners                        also with planted faults
+``muon_refit_fast.lib``
+``muon_refit_slow.spef``,             Extracted parasitics, with the capacitance      The models' own sessions
+``muon_refit_typ.spef``,              scaled by 1.12, 1.0 and 0.88
+``muon_refit_fast.spef``
+``muon_refit_func.sdc``,              Each mode's constraints on the built trees,     Static timing, with the
+``muon_refit_shift.sdc``,             with the port budgets counted from the clock    abstract and the models at
+``muon_refit_mbist.sdc``              ports                                           three corners
+``muon_refit_ir.txt``                 ``scripts/ir_hotspots`` on the sign-off run     A check that the run judged
+                                      that judged this GDS                            this GDS
+====================================  ==============================================  ==============================
+
+The constraints that the top reads count the port budgets from the clock
+ports, because a timing model has no inner pins to refer to. The models carry
+each tree's latency in their clock-to-output and setup and hold arcs, so
+your tree brings the block's registers level with its own as "Clocks and
+port budgets" describes. The mbist constraints equal the func ones, since
+the two modes differ only in what the BIST engines do.
+
+The timing models leave out every exception with ``-to`` or ``-through``
+points. Those are the bounds on the clock-domain crossings
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), so a
+model can be tighter than the block on those paths. The models were made from
+a copy of the constraints without ``set_driving_cell``, because a model counts
+an input's driving cell into every arc from that input. Apply the chip's own
+drivers to the block's inputs.
+
+The check of the models gave these examples:
+
+=====================================  =========  =========  =========
+Arc from the clock pin                 Slow (ns)  Typ (ns)   Fast (ns)
+=====================================  =========  =========  =========
+Setup of ``link0_valid`` to ``clk``    -0.794     -0.566     -0.429
+Hold of ``link0_valid`` to ``clk``     1.288      0.883      0.656
+``clk`` to ``res0_valid``              2.773      1.772      1.211
+``hclk`` to ``hrdata[0]``              1.809      1.113      0.720
+``jtag_tck`` to ``jtag_tdo``           1.803      1.197      0.849
+Minimum period of ``clk``              6.681      4.245      2.891
+=====================================  =========  =========  =========
+
+The hold time at the link inputs comes from the insertion delay of ``clk``,
+and it is met when the chip clocks the block early, as "Clocks and port
+budgets" describes.
+
+
+IR drop
+=======
+
+The specification limits the static IR drop to 24 mV (2% of 1.20 V) per rail
+at 1.25 times the virus power. The drops of the chip's grid and of the block
+add, so this limit is the budget of the whole path from the chip's pads to
+the block's cells.
+
+======  =================  =====================  ==============  ==================
+Rail    Worst drop, virus  At 1.25 times          Share of the    Left for the chip
+        power              the virus power        24 mV budget
+======  =================  =====================  ==============  ==================
+VDD     9.81 mV            12.26 mV               51.1%           11.74 mV
+VSS     7.61 mV            9.51 mV                39.6%           14.49 mV
+======  =================  =====================  ==============  ==================
+
+The drops come from the sign-off IR analysis at 223.2 mW (typical corner),
+and the scaled figures from ``scripts/ir_hotspots`` on its folder. The
+analysis is static and takes the ten taps as ideal sources. The worst VDD
+drop lies at the west edge by the ``clk`` and link pins (x 0 to 100, y 1,000
+to 1,100 um), within 0.4 mV of lane 2's east end above the keep-out. The worst
+VSS drop lies in lane 1's channel. The first grid gave 21.48 and 21.19 mV at
+1.25 times the virus power; run record "Power grid work" tells what changed.
+
+The chip's grid must therefore bring 232.5 mA per rail at 1.25 times the
+virus power to the taps with no more than 11.74 mV (VDD) and 14.49 mV (VSS)
+of drop, about 50 mOhm (VDD) and 62 mOhm (VSS) of resistance in common
+between the pads and the five taps of a rail.
+
+
+What was not checked
+====================
+
+These are the limits of what the sign-off checked, from the notes of its
+report:
+
+======================  ======================================================
+Check                   Not checked
+======================  ======================================================
+DRC                     The density rules. The three SRAM macros are black
+                        boxes and are not checked inside. The release run
+                        leaves the kit's extra rules out, as a release of
+                        over 10,000 cells does; a separate DRC run with them
+                        is recorded in "Release 1.0".
+LVS                     The inside of the three SRAM macros, which are black
+                        boxes. Their edges and pins were checked.
+IR drop                 Only the static drop with ideal sources at the taps.
+                        No dynamic drop was analysed.
+Power                   Glitch power, since the activity comes from a
+                        simulation without cell delays.
+Parasitics              An extraction at each corner. The rules are nominal,
+                        and the slow and fast corners scale their capacitance
+                        by 1.12 and 0.88.
+Routing                 Some ``LEF58_ENCLOSURE`` rules, which the router's
+                        checker skips. Nets with a non-default rule (the
+                        ``clk`` trunk) were held to the LEF's spacing.
+Equivalence             Only with ``scan_en`` and ``scan_mode`` at 0, without
+                        the ``scan_out`` ports.
+Crossings               The shift mode was not searched. The crossings are
+                        checked for structure only, and ``rst_n`` is listed
+                        with a reason and not verified.
+Timing                  The scan capture (``scan_en`` 0 with ``scan_mode`` 1)
+                        is not a timed mode. Only func, shift and mbist are.
+Hand-off views          The sign-off does not judge the views. The project's
+                        own read-back checks of them passed.
+======================  ======================================================
