@@ -92,6 +92,16 @@ The grid therefore keeps Metal5 over the macros only, and the plan says so.
 Results
 =======
 
+The release layout adds two more changes to the grid of ``1df69ea``. The
+generator ends the TopMetal1 straps above the keep-out one VDD rail short,
+since a stack on the first rail would come within spacing of the keep-out,
+so that rail (y 491.4 um) was fed along Metal1 from west of the keep-out.
+Its row ran 2 mV worse than any other, 11.6 mV at the virus power on a
+working build. A 1.84 um Metal2 link under each such strap now joins the
+rail to the stack on the next VDD rail (``eb415ee``); carrying the TopMetal1
+strap itself down over the rail broke its spacing to the keep-out's
+obstruction.
+
 .. list-table::
    :header-rows: 1
 
@@ -99,33 +109,90 @@ Results
      - First grid (``683ec56``)
      - Trial A: 10 um straps, 10-column stacks, taps on the straps
      - Grid of ``1df69ea``, trial on the signed-off netlist and tree
+     - Release 1.0 layout, working build
    * - Worst drop VDD, at 1 and 1.25 times
      - 17.18, 21.48 mV
      - 8.51, 10.63 mV
      - 9.79, 12.23 mV
+     - 9.81, 12.26 mV
    * - Worst drop VSS, at 1 and 1.25 times
      - 16.95, 21.19 mV
      - 7.12, 8.90 mV
      - 7.73, 9.66 mV
+     - 7.61, 9.51 mV
    * - Mean over the pins, VDD and VSS
      - 12.85, 13.01 mV
      - 5.03, 5.08 mV
      - 6.79, 5.31 mV
+     - 6.82, 5.34 mV
    * - Global route overflow
      - 12 gcell edges
      - 24 gcell edges
      - 10 gcell edges
+     - 1 gcell edge
    * - Router violations
      - 0
      - 19, all in the grid
      - 0
+     - 0
+
+On the release layout the drop is spent as follows (working build, partial
+sign-off run):
+
+=====================================  ==================  ==================
+Part of the grid                       VDD (mV, share)     VSS (mV, share)
+=====================================  ==================  ==================
+TopMetal2 straps (10 um)               0.90, 13%           1.70, 31%
+TopVia2 arrays                         1.40, 20%           0.67, 12%
+TopMetal1 straps (10 um)               3.96, 56%           2.61, 47%
+TopVia1 and Via1 to Via4 stacks        0.70, 10%           0.52, 9%
+Metal1 rails and macro straps          0.16, 2%            0.09, 2%
+Load-weighted mean                     7.12                5.59
+=====================================  ==================  ==================
 
 The VDD pins at the die edge cost about 1.3 mV on VDD against trial A, whose
-taps sat on the straps. The TopMetal1 piece under each VDD pin and its arrays
-carry a whole tap's current. The VDD hot spot is still at lane 2's east end
-above the keep-out, but within 0.6 mV of lane 1's middle. On VSS the lane 1
-channel is now as high as the east end.
+taps sat on the straps: the TopMetal1 piece under each VDD pin and its
+TopVia2 arrays carry a whole tap's current, which is why VDD spends more in
+TopVia2 and TopMetal1 than VSS does. The stacks, at five columns, take twice
+their first-grid share and still under 10%.
 
-The first grid's drop maps are ``doc/images/ir_drop_vdd_first_grid.png`` and
-``doc/images/ir_drop_vss_first_grid.png``, drawn by ``scripts/ir_hotspots
---maps`` with 10 um pixels, blue at 0 and red at 19.2 mV.
+The named hot spots are no longer the worst by far. The worst VDD pin is now
+at the west edge by the ``clk`` and link pins (9.81 mV), lane 2's east end
+above the keep-out follows within 0.4 mV, and some 30 tiles of 100 um lie
+within 1.1 mV of the worst. The worst VSS pin is in lane 1's channel
+(7.61 mV), and the five worst VSS tiles all lie along that channel, within
+0.1 mV of each other. At
+1.25 times the virus power the drop is 12.26 mV on VDD and 9.51 mV on VSS,
+49% and 60% under the 24 mV limit and well inside the aim of 19.2 mV.
+
+Cost
+====
+
+The top straps carry no signals, so the grid took no routing from them.
+Global routing overflowed on one gcell edge in the release layout, against
+12 on the first grid, most of the difference from the tie nets that are no
+longer buffered across the die; the narrower stacks freed Metal2 to Metal5
+tracks. Setup slack at the slow corner was +0.531 ns against +0.378 ns,
+hold +0.016 ns against +0.056 ns (both in shift mode at the fast corner),
+and the ``clk`` insertion delay 2.032 ns against 2.919 ns, which the new clock
+trunk made ("The clk tree design"). Power was 223.2 mW against 224.4 mW.
+
+Drop maps
+=========
+
+``scripts/ir_hotspots --maps`` draws each rail's drop with 10 um pixels, blue
+at 0 and red at 19.2 mV:
+
+================================  ========================================  ==========================================
+Rail                              First grid (``683ec56``)                  Release 1.0 layout, working build
+================================  ========================================  ==========================================
+VDD                               ``doc/images/ir_drop_vdd_first_grid.png`` ``doc/images/ir_drop_vdd_release.png``
+VSS                               ``doc/images/ir_drop_vss_first_grid.png`` ``doc/images/ir_drop_vss_release.png``
+================================  ========================================  ==========================================
+
+Not run
+=======
+
+The trials were judged by ``signoff run --only power,ir`` on their own
+layouts; the release layout's working build by the partial run named above.
+No dynamic drop was analysed, since sign-off analyses the static drop only.
