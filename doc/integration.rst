@@ -518,7 +518,9 @@ Routing                 Some ``LEF58_ENCLOSURE`` rules, which the router's
                         checker skips. Nets with a non-default rule (the
                         ``clk`` trunk) were held to the LEF's spacing.
 Equivalence             Only with ``scan_en`` and ``scan_mode`` at 0, without
-                        the ``scan_out`` ports.
+                        the ``scan_out`` ports. From the RTL, 1,306 of 29,340
+                        compare points rest on 20,000 random cycles rather
+                        than a proof.
 Crossings               The shift mode was not searched. The crossings are
                         checked for structure only, and ``rst_n`` is listed
                         with a reason and not verified.
