@@ -118,6 +118,9 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set die_top [[$block getDieArea] yMax]
+if {$tap_width > $top_metal_slit_width} {
+    error "power grid: taps of $tap_width um would need slits, which the kit asks for over $top_metal_slit_width um"
+}
 set half [expr {round($tap_width * $micron / 2)}]
 set gap [expr {round($tap_strap_spacing * $micron)}]
 set depth [expr {round($tap_pin_depth * $micron)}]
@@ -224,14 +227,10 @@ foreach {side positions} [list north $taps_north south $taps_south] {
         odb::dbSBox_create $tap_wires(VSS) $topmetal2 {*}$vss_stub STRIPE
         make_pin VSS $vss_pin
 
-        # Draw the VDD pin's TopMetal2, the TopMetal1 under it, and the arrays at both ends
+        # Draw the VDD pin's TopMetal2, the TopMetal1 under it, and the arrays between them
         odb::dbSBox_create $tap_wires(VDD) $topmetal2 {*}$vdd_top STRIPE
         odb::dbSBox_create $tap_wires(VDD) $topmetal1 {*}$jumper STRIPE
         set cuts [fill_top_vias $tap_wires(VDD) $vdd_top]
-        set strap_box [list [lindex $jumper 0] [$vdd_strap yMin] [lindex $jumper 2] [$vdd_strap yMax]]
-        foreach offset [list -$via_pitch_x $via_pitch_x] {
-            odb::dbSBox_create $tap_wires(VDD) $top_via [expr {$column + $offset}] [expr {([$vdd_strap yMin] + [$vdd_strap yMax]) / 2}] STRIPE
-        }
         make_pin VDD $vdd_pin
         puts [format "power grid: %s taps at x %.2f (VDD) and %.2f (VSS) um, %d TopVia2 arrays under the VDD pin" \
             $side [expr {$column / double($micron)}] [expr {$vss_center / double($micron)}] $cuts]

@@ -94,10 +94,12 @@ set macro_strap {width 2.0 pitch 20.0 offset 5.0}
 # 4 um stacks. The stacks carry under 5% of the drop.
 set rail_stack_columns 5
 
-# Power grid: taps from the chip ring, as planned sites in core coordinates, and their pins
+# Power grid: taps from the chip ring, as planned sites in core coordinates, and their pins, kept
+# under the width over which the kit asks for slits in the top metals
 set taps_north {383 1150 1916}
 set taps_south {460 1380}
-set tap_width 40.0
+set tap_width 28.0
+set top_metal_slit_width 30.0
 set tap_pin_depth 10.0
 set tap_strap_spacing 5.0
 
