@@ -119,3 +119,66 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,223,370
      - third_signoff
+   * - ``683ec56`` netlist, trial grid A (10 um straps, 10-column stacks), scratch copy
+     - GDS
+     - +0.227
+     - 0.000
+     - +0.009
+     - 24 gcell edges
+     - 19, all in the grid
+     - not recorded
+     - power_grid
+   * - ``683ec56`` netlist, first grid with core Metal5 straps, scratch copy
+     - GDS
+     - +0.274
+     - 0.000
+     - +0.117
+     - 29 gcell edges
+     - 0
+     - not recorded
+     - power_grid
+   * - ``683ec56`` netlist, grid of ``1df69ea``, scratch copy
+     - GDS
+     - +0.095
+     - 0.000
+     - +0.035
+     - 10 gcell edges
+     - 0
+     - 1,202,104
+     - power_grid
+   * - ``683ec56`` netlist and grid, designed clk trunk, scratch copy
+     - GDS
+     - +0.354
+     - 0.000
+     - +0.110
+     - 17 gcell edges
+     - 0
+     - not recorded
+     - clock_tree
+   * - ``f5e12c4`` (``v1.0``), working build
+     - GDS, with a partial sign-off
+     - +0.319
+     - 0.000
+     - +0.014
+     - 1 gcell edge
+     - 0
+     - 1,200,960
+     - release_1_0
+   * - ``f5e12c4`` (``v1.0``), clean checkout
+     - GDS and a whole sign-off, ``SIGNOFF FAIL`` on DRC alone
+     - +0.319
+     - 0.000
+     - +0.014
+     - 1 gcell edge
+     - 0 by the router, 11 slit markers in sign-off's DRC
+     - 1,200,960
+     - release_1_0
+   * - ``b1c9b8d``, working build
+     - GDS, with a partial sign-off
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0 by the router, sign-off's DRC not run
+     - 1,216,426
+     - release_1_0
