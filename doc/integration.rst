@@ -183,6 +183,14 @@ laid over a VDD TopMetal1 strap, which passes under the outermost VSS strap
 to the outermost VDD strap. Keep the chip's TopMetal2 to the pins' width as
 it reaches them, and keep 5 um from the block's straps.
 
+After release 1.0 the taps narrow to 28 um (commit ``b1c9b8d``), since the
+kit asks for slits in TopMetal1 and TopMetal2 wider than 30 um, and the
+release run's DRC found the 40 um taps wider. The VDD pins keep their
+places, and the VSS pins then stand 38 um beside them: north at x 402.6,
+1,151.6 and 1,901.6 um, south at 477.6 and 1,376.6 um. That layout has not
+yet been through a whole sign-off; the currents above are those of the
+release layout.
+
 
 Clocks and port budgets
 =======================
