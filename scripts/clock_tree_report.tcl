@@ -64,8 +64,55 @@ define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef_file [file rootname $report_file].spef
 write_spef $spef_file
+
+# The layout read from the DEF is flat, and many instance names hold a '/' from the design's
+# hierarchy, which the SPEF writer leaves unescaped. Read with '/' as the divider, the pins of
+# those instances are not found, and their nets lose the wire delay to them. Read the file with a
+# divider that no name holds, so that each name is taken whole.
+set channel [open $spef_file]
+set parasitics [read $channel]
+close $channel
+if {[string first | $parasitics] >= 0} {
+    error "clock_tree_report: FAIL, the extracted SPEF holds a '|', so it cannot be the divider"
+}
+if {![regsub -line {^\*DIVIDER /$} $parasitics {*DIVIDER |} parasitics]} {
+    error "clock_tree_report: FAIL, the extracted SPEF has no divider line '*DIVIDER /'"
+}
+set channel [open $spef_file w]
+puts -nonewline $channel $parasitics
+close $channel
+unset parasitics
+set_hierarchy_separator |
 read_spef $spef_file
+set_hierarchy_separator /
 file delete $spef_file
+
+# Stop unless every driver with wires has its parasitics: only an input port without wires may
+# be left out
+with_output_to_variable annotation_report {report_parasitic_annotation -report_unannotated}
+set unread {}
+set section ""
+foreach line [split $annotation_report "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partially]} {
+        set section [expr {$partially eq "" ? "whole" : "partial"}]
+        continue
+    }
+    set driver [string trim $line]
+    if {$driver eq ""} {
+        continue
+    }
+    if {$section eq "partial"} {
+        lappend unread "$driver (partly)"
+        continue
+    }
+    set bterm [$block findBTerm $driver]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [[$bterm getNet] getWire] ne "NULL"} {
+        lappend unread $driver
+    }
+}
+if {[llength $unread] > 0} {
+    error "clock_tree_report: FAIL, [llength $unread] drivers have no parasitics from the extraction: [lrange $unread 0 4]"
+}
 
 # Plant a slow leaf in the clock tree, for the check's damaged run
 if {[info exists env(CLOCK_TREE_SLOW_LEAF)]} {
