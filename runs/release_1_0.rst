@@ -181,3 +181,10 @@ What was not run
   ``clk`` trunk) were held to the LEF's spacing.
 - The hand-off views are checked by the project's own read-backs, not by the
   sign-off.
+
+Afterwards
+==========
+
+The 28 um taps passed both slit rules in the closing sign-off of
+``eee0f73`` (run record "Closing sign-off"), and the two rows left the
+pending list before that run.

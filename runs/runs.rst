@@ -182,3 +182,21 @@ what each run decided.
      - 0 by the router, sign-off's DRC not run
      - 1,216,426
      - release_1_0
+   * - ``9f98b5c``, clean checkout
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - closing_signoff
+   * - ``eee0f73`` (``v1.1``), clean checkout
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - closing_signoff

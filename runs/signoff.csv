@@ -3,16 +3,16 @@ muon_refit,bench_candidates_per_kcycle,3000
 muon_refit,bench_latency_cycles,13
 muon_refit,bench_workload_end_ns,69668
 muon_refit,bench_workload_start_ns,13668
-muon_refit,cell_area_um2,1.20096e+06
+muon_refit,cell_area_um2,1.21643e+06
 muon_refit,core_area_um2,4.40632e+06
 muon_refit,die_area_um2,4.49756e+06
 muon_refit,excepted_endpoints,3684
 muon_refit,exceptions,16
-muon_refit,hold_slack_ns,0.015592
+muon_refit,hold_slack_ns,0.059463
 muon_refit,max_delays_ns,47
 muon_refit,period_ns,7
-muon_refit,power_mw,223.186
-muon_refit,setup_slack_ns,0.530762
+muon_refit,power_mw,224.393
+muon_refit,setup_slack_ns,0.496449
 muon_refit,synth_cells,57262
 muon_refit,timed_endpoints,59794
-muon_refit,wire_length_um,5.95086e+06
+muon_refit,wire_length_um,5.9696e+06
