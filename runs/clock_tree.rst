@@ -1,6 +1,6 @@
-==================
+===================
 The clk tree design
-==================
+===================
 
 The third whole sign-off (clean checkout of ``683ec56``) had a ``clk``
 insertion delay of 2.919 ns at the slow corner against the target of 3.0 ns.
@@ -105,3 +105,34 @@ because a hold miss happened to start a repair round. The loop now also
 goes on while any pin is over its slew limit. The reset pins' slew itself
 came from tie nets buffered across the die, which the release layout no
 longer has ("Release 1.0").
+
+The report's read of the wires
+==============================
+
+``scripts/clock_tree_report`` reads the final DEF and reads back the SPEF of
+its own extraction. Until ``eee0f73`` it read that file with '/' as the
+divider, while many flat instance names hold a '/' from the design's
+hierarchy. The pins of those instances were not found, so 133,298 drivers,
+the clock leaf nets among them, lost the wire delay to their loads. The
+report now reads the file with a divider that no name holds, and stops
+unless every driver with wires has its parasitics. The figures in "Results"
+above were measured before the fix, both columns alike. Measured again with
+the fixed report, at the slow corner:
+
+==================================  ======================  ======================
+Figure                              Third sign-off          Closing sign-off
+                                    (``683ec56``)           (``eee0f73``)
+==================================  ======================  ======================
+clk earliest, insertion delay       2.600, 2.948 ns         1.848, 2.124 ns
+clk skew, farthest port register    0.348, 0.211 ns         0.276, 0.098 ns
+hclk insertion delay, skew          1.024, 0.101 ns         1.035, 0.112 ns
+jtag_tck insertion delay, skew      1.412, 0.097 ns         1.627, 0.186 ns
+==================================  ======================  ======================
+
+The closing layout meets the aims of 2.7 ns or less of insertion delay and
+0.6 ns or less of skew over every ``clk`` sink with the macro clock pins, and
+every clock's port registers lie within 300 ps of their mean arrival.
+Sign-off's own clock check on the closing run gave a ``clk`` skew of
+0.310 ns and a mean arrival at the port registers of 1.893 ns; it takes each
+latency midway between early and late and scales the wire capacitance by
+1.12 at the slow corner, so its figures differ from the report's.
