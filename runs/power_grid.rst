@@ -110,45 +110,59 @@ obstruction.
      - Trial A: 10 um straps, 10-column stacks, taps on the straps
      - Grid of ``1df69ea``, trial on the signed-off netlist and tree
      - Release 1.0 layout, working build
+     - Closing layout, 28 um taps (``eee0f73``, closing run)
    * - Worst drop VDD, at 1 and 1.25 times
      - 17.18, 21.48 mV
      - 8.51, 10.63 mV
      - 9.79, 12.23 mV
      - 9.81, 12.26 mV
+     - 11.34, 14.18 mV
    * - Worst drop VSS, at 1 and 1.25 times
      - 16.95, 21.19 mV
      - 7.12, 8.90 mV
      - 7.73, 9.66 mV
      - 7.61, 9.51 mV
+     - 7.87, 9.83 mV
    * - Mean over the pins, VDD and VSS
      - 12.85, 13.01 mV
      - 5.03, 5.08 mV
      - 6.79, 5.31 mV
      - 6.82, 5.34 mV
+     - 8.23, 5.55 mV
    * - Global route overflow
      - 12 gcell edges
      - 24 gcell edges
      - 10 gcell edges
+     - 1 gcell edge
      - 1 gcell edge
    * - Router violations
      - 0
      - 19, all in the grid
      - 0
      - 0
+     - 0
 
-On the release layout the drop is spent as follows (working build, partial
-sign-off run):
+On the release layout (working build, partial sign-off run) and on the
+closing layout (closing run) the drop is spent as follows:
 
-=====================================  ==================  ==================
-Part of the grid                       VDD (mV, share)     VSS (mV, share)
-=====================================  ==================  ==================
-TopMetal2 straps (10 um)               0.90, 13%           1.70, 31%
-TopVia2 arrays                         1.40, 20%           0.67, 12%
-TopMetal1 straps (10 um)               3.96, 56%           2.61, 47%
-TopVia1 and Via1 to Via4 stacks        0.70, 10%           0.52, 9%
-Metal1 rails and macro straps          0.16, 2%            0.09, 2%
-Load-weighted mean                     7.12                5.59
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================  ==================
+Part of the grid                       VDD, release        VSS, release        VDD, closing        VSS, closing
+                                       (mV, share)         (mV, share)         (mV, share)         (mV, share)
+=====================================  ==================  ==================  ==================  ==================
+TopMetal2 straps (10 um)               0.90, 13%           1.70, 31%           0.79, 9%            1.79, 32%
+TopVia2 arrays                         1.40, 20%           0.67, 12%           2.16, 25%           0.60, 11%
+TopMetal1 straps (10 um)               3.96, 56%           2.61, 47%           4.76, 55%           2.64, 47%
+TopVia1 and Via1 to Via4 stacks        0.70, 10%           0.52, 9%            0.80, 9%            0.53, 9%
+Metal1 rails and macro straps          0.16, 2%            0.09, 2%            0.19, 2%            0.09, 2%
+Load-weighted mean                     7.12                5.59                8.71                5.64
+=====================================  ==================  ==================  ==================  ==================
+
+The closing layout has the 28 um taps that the slit rules ask for
+(``b1c9b8d``). The TopMetal1 piece under each VDD pin now holds one TopVia2
+array at the outermost VDD strap instead of three, so the whole tap current
+crowds through fewer cuts: VDD spends 0.76 mV more in TopVia2 and 0.80 mV more
+in TopMetal1, and its worst drop rose by 1.53 mV. VSS, whose pins sit on
+stubs of their own strap, changed by 0.26 mV.
 
 The VDD pins at the die edge cost about 1.3 mV on VDD against trial A, whose
 taps sat on the straps: the TopMetal1 piece under each VDD pin and its
@@ -165,6 +179,13 @@ within 1.1 mV of the worst. The worst VSS pin is in lane 1's channel
 1.25 times the virus power the drop is 12.26 mV on VDD and 9.51 mV on VSS,
 49% and 60% under the 24 mV limit and well inside the aim of 19.2 mV.
 
+On the closing layout the worst VDD pin is still at the west edge by the
+``clk`` and link pins (11.34 mV), lane 2's east end above the keep-out
+follows within 0.5 mV (10.89 mV), and the worst VSS pins lie along lane 1's
+channel (7.87 mV) within 0.1 mV of each other. At 1.25 times the virus
+power the closing run gives 14.18 mV on VDD and 9.83 mV on VSS, 41% and 59%
+under the limit and inside the aim of 19.2 mV.
+
 Cost
 ====
 
@@ -176,6 +197,8 @@ tracks. Setup slack at the slow corner was +0.531 ns against +0.378 ns,
 hold +0.016 ns against +0.056 ns (both in shift mode at the fast corner),
 and the ``clk`` insertion delay 2.032 ns against 2.919 ns, which the new clock
 trunk made ("The clk tree design"). Power was 223.2 mW against 224.4 mW.
+The closing run, on the 28 um taps, gave +0.496 ns setup (func, slow),
++0.059 ns hold (shift, fast), one gcell edge of overflow and 224.4 mW.
 
 Drop maps
 =========
@@ -183,16 +206,17 @@ Drop maps
 ``scripts/ir_hotspots --maps`` draws each rail's drop with 10 um pixels, blue
 at 0 and red at 19.2 mV:
 
-================================  ========================================  ==========================================
-Rail                              First grid (``683ec56``)                  Release 1.0 layout, working build
-================================  ========================================  ==========================================
-VDD                               ``doc/images/ir_drop_vdd_first_grid.png`` ``doc/images/ir_drop_vdd_release.png``
-VSS                               ``doc/images/ir_drop_vss_first_grid.png`` ``doc/images/ir_drop_vss_release.png``
-================================  ========================================  ==========================================
+======  ==========================================  ==========================================  ========================================
+Rail    First grid (``683ec56``)                    Release 1.0 layout, working build           Closing layout (``eee0f73``)
+======  ==========================================  ==========================================  ========================================
+VDD     ``doc/images/ir_drop_vdd_first_grid.png``   ``doc/images/ir_drop_vdd_release.png``      ``doc/images/ir_drop_vdd_closing.png``
+VSS     ``doc/images/ir_drop_vss_first_grid.png``   ``doc/images/ir_drop_vss_release.png``      ``doc/images/ir_drop_vss_closing.png``
+======  ==========================================  ==========================================  ========================================
 
 Not run
 =======
 
 The trials were judged by ``signoff run --only power,ir`` on their own
-layouts; the release layout's working build by the partial run named above.
+layouts; the release layout's working build by the partial run named above,
+and the closing layout by the closing run ("Closing sign-off").
 No dynamic drop was analysed, since sign-off analyses the static drop only.
