@@ -7,12 +7,12 @@ three sector links at 143 MHz. Candidates come in from the west, results leave
 to the east, and the AHB-Lite, JTAG and scan ports are on the north edge. The
 south-east corner is left empty for the chip's process and temperature monitor.
 
-Every figure below comes from the layout of release 1.0 (tag ``v1.0``), in
-the working build that the flow made before the tag and that its partial
-sign-off runs judged. The release run rebuilt it from a clean checkout
-(run record "Release 1.0"). Each table names the part of the run it is taken
-from. The function, the ports and the registers are defined in the design
-plan and the interface specification.
+Every figure below comes from the layout of release 1.1 (commit
+``eee0f73``, tag ``v1.1``), which its whole sign-off run rebuilt from a clean
+checkout and signed off (run record "Closing sign-off"). Each table names the
+part of the run or the script that it is taken from. The function, the ports
+and the registers are defined in the design plan and the interface
+specification.
 
 
 Outline
@@ -32,7 +32,7 @@ Core       2,299.20 x 1,916.46   (10.08, 11.34)                4.406
 
 The sizes come from ``build/views/muon_refit.lef`` and the final DEF. The
 core is 4,790 sites of 0.48 um by 507 rows of 3.78 um. The cells and macros
-fill 52.8% of the core less the keep-out, by the floorplan check.
+fill 53.1% of the core less the keep-out, by the floorplan check.
 
 
 Pins
@@ -128,11 +128,11 @@ none of them.
 Layer       Signals                          Supply grid
 ==========  ===============================  ===================================
 Metal1      Pins inside the cells only       Rails on every row, 0.44 um
-Metal2      Routed (829 mm), north pins      Links from the first rail above
+Metal2      Routed (836 mm), north pins      Links from the first rail above
                                              the keep-out to the grid
-Metal3      Routed (1,921 mm), west and      None
+Metal3      Routed (1,929 mm), west and      None
             east pins
-Metal4      Routed (1,147 mm)                Supply pins of the macros
+Metal4      Routed (1,149 mm)                Supply pins of the macros
 Metal5      Routed (2,055 mm)                Straps across each macro, 2 um at
                                              a pitch of 20 um
 TopMetal1   None                             North-south straps, 10 um at a
@@ -151,45 +151,43 @@ Supply taps
 ===========
 
 Each rail enters at five taps, three on the north edge and two on the south
-edge, west of the keep-out. A tap is a TopMetal2 pin of 40 by 10 um at the
-die edge. The taps are the only supply sources of the sign-off's IR
+edge, west of the keep-out. A tap is a TopMetal2 pin of 28 by 10 um at the
+die edge, under the 30 um above which the kit asks for slits in the top
+metals. The taps are the only supply sources of the sign-off's IR
 analysis, so connect the chip's ring to all ten of them, on TopMetal2 from
 outside the outline.
 
 =====  ===============  ==========  ==========  =============
 Rail   Tap              x (um)      y (um)      Current (mA)
 =====  ===============  ==========  ==========  =============
-VDD    north, west      364.6       1,934.1     34.9
-VDD    north, middle    1,189.6     1,934.1     35.9
-VDD    north, east      1,939.6     1,934.1     34.4
-VDD    south, west      439.6       5.0         39.6
-VDD    south, east      1,414.6     5.0         41.1
-VSS    north, west      414.6       1,934.1     35.3
-VSS    north, middle    1,139.6     1,934.1     33.5
-VSS    north, east      1,889.6     1,934.1     33.5
-VSS    south, west      489.6       5.0         40.9
-VSS    south, east      1,364.6     5.0         42.7
+VDD    north, west      364.6       1,934.1     35.4
+VDD    north, middle    1,189.6     1,934.1     36.6
+VDD    north, east      1,939.6     1,934.1     35.3
+VDD    south, west      439.6       5.0         39.2
+VDD    south, east      1,414.6     5.0         40.5
+VSS    north, west      402.6       1,934.1     35.1
+VSS    north, middle    1,151.6     1,934.1     35.1
+VSS    north, east      1,901.6     1,934.1     34.5
+VSS    south, west      477.6       5.0         40.3
+VSS    south, east      1,376.6     5.0         41.9
 =====  ===============  ==========  ==========  =============
 
 The positions are the pins' centres. The currents were summed by
 ``scripts/ir_hotspots`` over the edges of each pin in the current table of
-the sign-off IR analysis, at the virus power of 223.2 mW (typical corner).
-Each rail carries 186.0 mA in all, and 232.5 mA at 1.25 times the virus
+the sign-off IR analysis, at the virus power of 224.4 mW (typical corner).
+Each rail carries 187.0 mA in all, and 233.8 mA at 1.25 times the virus
 power.
 
 The VSS pins sit on stubs from the outermost VSS straps. The VDD straps lie
-inside those, so each VDD pin is joined through a 40 um piece of TopMetal1
+inside those, so each VDD pin is joined through a 28 um piece of TopMetal1
 laid over a VDD TopMetal1 strap, which passes under the outermost VSS strap
-to the outermost VDD strap. Keep the chip's TopMetal2 to the pins' width as
-it reaches them, and keep 5 um from the block's straps.
+to the outermost VDD strap. Each VSS pin stands 38 um beside its VDD pin.
+Keep the chip's TopMetal2 to the pins' width as it reaches them, no wider
+than 30 um unless slotted as the kit asks, and keep 5 um from the block's
+straps.
 
-After release 1.0 the taps narrow to 28 um (commit ``b1c9b8d``), since the
-kit asks for slits in TopMetal1 and TopMetal2 wider than 30 um, and the
-release run's DRC found the 40 um taps wider. The VDD pins keep their
-places, and the VSS pins then stand 38 um beside them: north at x 402.6,
-1,151.6 and 1,901.6 um, south at 477.6 and 1,376.6 um. That layout has not
-yet been through a whole sign-off; the currents above are those of the
-release layout.
+Release 1.0 had taps of 40 um, on which its DRC found the kit's slit rules
+broken; the VDD pins kept their places when the taps narrowed.
 
 
 Clocks and port budgets
@@ -239,15 +237,15 @@ Clock         Corner  Earliest   Insertion   Skew     Mean at port    Farthest p
                       sink (ns)  delay (ns)  (ns)     registers (ns)  register from
                                                                       the mean (ns)
 ============  ======  =========  ==========  =======  ==============  ==============
-``clk``       slow    1.719      2.032       0.313    1.895           0.183
-``clk``       typ     1.086      1.404       0.318    1.220           0.186
-``clk``       fast    0.730      1.045       0.315    0.839           0.184
-``hclk``      slow    0.919      1.003       0.084    0.957           0.047
-``hclk``      typ     0.600      0.642       0.042    0.599           0.029
-``hclk``      fast    0.399      0.443       0.044    0.396           0.027
-``jtag_tck``  slow    1.413      1.628       0.215    1.468           0.149
-``jtag_tck``  typ     0.984      1.113       0.129    0.968           0.089
-``jtag_tck``  fast    0.736      0.838       0.102    0.682           0.073
+``clk``       slow    1.848      2.124       0.276    1.893           0.098
+``clk``       typ     1.234      1.435       0.202    1.217           0.097
+``clk``       fast    0.867      1.043       0.176    0.837           0.106
+``hclk``      slow    0.924      1.035       0.112    0.959           0.067
+``hclk``      typ     0.614      0.666       0.052    0.600           0.026
+``hclk``      fast    0.427      0.457       0.030    0.397           0.020
+``jtag_tck``  slow    1.441      1.627       0.186    1.478           0.120
+``jtag_tck``  typ     1.007      1.121       0.114    0.978           0.073
+``jtag_tck``  fast    0.756      0.845       0.089    0.691           0.060
 ============  ======  =========  ==========  =======  ==============  ==============
 
 Columns 3 to 5 and the last come from ``scripts/clock_tree_report`` on the
@@ -261,8 +259,8 @@ and scales the wire capacitance by 1.12, 1.0 and 0.88. The corners are slow
 SRAM views at -55 C).
 
 The budgets therefore assume that the chip's register at the other end of a
-port path is clocked at the block's mean arrival, which comes 1.895 ns
-(slow) to 0.839 ns (fast) after the edge at the ``clk`` pin. When you build
+port path is clocked at the block's mean arrival, which comes 1.893 ns
+(slow) to 0.837 ns (fast) after the edge at the ``clk`` pin. When you build
 the chip's clock tree, give each clock pin of the block that mean arrival as
 its insertion delay at each corner, so that the pin is fed that much earlier
 than the neighbouring registers. The change of the mean arrival across the
@@ -456,12 +454,12 @@ The check of the models gave these examples:
 =====================================  =========  =========  =========
 Arc from the clock pin                 Slow (ns)  Typ (ns)   Fast (ns)
 =====================================  =========  =========  =========
-Setup of ``link0_valid`` to ``clk``    -0.794     -0.566     -0.429
-Hold of ``link0_valid`` to ``clk``     1.288      0.883      0.656
-``clk`` to ``res0_valid``              2.773      1.772      1.211
-``hclk`` to ``hrdata[0]``              1.809      1.113      0.720
-``jtag_tck`` to ``jtag_tdo``           1.803      1.197      0.849
-Minimum period of ``clk``              6.681      4.245      2.891
+Setup of ``link0_valid`` to ``clk``    -0.770     -0.549     -0.417
+Hold of ``link0_valid`` to ``clk``     1.265      0.867      0.643
+``clk`` to ``res0_valid``              2.837      1.806      1.233
+``hclk`` to ``hrdata[0]``              1.852      1.136      0.733
+``jtag_tck`` to ``jtag_tdo``           1.808      1.204      0.855
+Minimum period of ``clk``              6.622      4.242      2.886
 =====================================  =========  =========  =========
 
 The hold time at the link inputs comes from the insertion delay of ``clk``,
@@ -481,21 +479,21 @@ the block's cells.
 Rail    Worst drop, virus  At 1.25 times          Share of the    Left for the chip
         power              the virus power        24 mV budget
 ======  =================  =====================  ==============  ==================
-VDD     9.81 mV            12.26 mV               51.1%           11.74 mV
-VSS     7.61 mV            9.51 mV                39.6%           14.49 mV
+VDD     11.34 mV           14.18 mV               59.1%           9.82 mV
+VSS     7.87 mV            9.83 mV                41.0%           14.17 mV
 ======  =================  =====================  ==============  ==================
 
-The drops come from the sign-off IR analysis at 223.2 mW (typical corner),
+The drops come from the sign-off IR analysis at 224.4 mW (typical corner),
 and the scaled figures from ``scripts/ir_hotspots`` on its folder. The
 analysis is static and takes the ten taps as ideal sources. The worst VDD
 drop lies at the west edge by the ``clk`` and link pins (x 0 to 100, y 1,000
-to 1,100 um), within 0.4 mV of lane 2's east end above the keep-out. The worst
+to 1,100 um), within 0.5 mV of lane 2's east end above the keep-out. The worst
 VSS drop lies in lane 1's channel. The first grid gave 21.48 and 21.19 mV at
 1.25 times the virus power; run record "Power grid work" tells what changed.
 
-The chip's grid must therefore bring 232.5 mA per rail at 1.25 times the
-virus power to the taps with no more than 11.74 mV (VDD) and 14.49 mV (VSS)
-of drop, about 50 mOhm (VDD) and 62 mOhm (VSS) of resistance in common
+The chip's grid must therefore bring 233.8 mA per rail at 1.25 times the
+virus power to the taps with no more than 9.82 mV (VDD) and 14.17 mV (VSS)
+of drop, about 42 mOhm (VDD) and 61 mOhm (VSS) of resistance in common
 between the pads and the five taps of a rail.
 
 
@@ -509,10 +507,8 @@ report:
 Check                   Not checked
 ======================  ======================================================
 DRC                     The density rules. The three SRAM macros are black
-                        boxes and are not checked inside. The release run
-                        leaves the kit's extra rules out, as a release of
-                        over 10,000 cells does; a separate DRC run with them
-                        is recorded in "Release 1.0".
+                        boxes and are not checked inside. The kit's main and
+                        extra rules were both run.
 LVS                     The inside of the three SRAM macros, which are black
                         boxes. Their edges and pins were checked.
 IR drop                 Only the static drop with ideal sources at the taps.

@@ -519,8 +519,9 @@ keep-out.
 
 Each rail enters at five taps from the chip ring, three on the north edge
 (planned near x 383, 1,150 and 1,916 in core coordinates) and two on the
-south edge west of the keep-out (near x 460 and 1,380). Each tap is a 40 by
-10 um TopMetal2 pin at the die edge. VSS has the outermost straps, and its
+south edge west of the keep-out (near x 460 and 1,380). Each tap is a 28 by
+10 um TopMetal2 pin at the die edge, under the 30 um above which the kit asks
+for slits in TopMetal1 and TopMetal2. VSS has the outermost straps, and its
 pins sit on stubs from them. VDD pins are joined through TopMetal1 laid over a
 VDD strap, which passes under the outermost VSS strap. These pins are the only
 power sources in sign-off.
