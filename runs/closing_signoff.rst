@@ -139,8 +139,8 @@ tie nets no longer cross the die as buffered trees.
 What was not run
 ================
 
-- The run was a ``--record`` run, which writes the figures; a ``--release``
-  run, which compares them with a record, was not made.
+- The run was a ``--record`` run, which writes the figures and runs the
+  kit's extra DRC rules. The release bars were run after it (below).
 - The sign-off's own notes stand: density was not checked in DRC, the SRAM
   macros are black boxes in DRC and LVS, the IR drop is static with ideal
   sources at the taps, glitch power is left out, 1,306 of 29,340 compare
@@ -151,3 +151,22 @@ What was not run
   rule (the ``clk`` trunk) were held to the LEF's spacing.
 - The hand-off views are checked by the project's own read-backs, not by the
   sign-off.
+
+The release bars
+================
+
+After the record was committed, ``make signoff SIGNOFF_OPTIONS="--release
+-j 12"`` ran in a clean checkout of commit ``e8ac208``, which changes only
+the records and documents since ``eee0f73``, with an empty build folder. It
+ended ``SIGNOFF PASS`` with 30 checks passed, among them ``record`` (19 of
+19 figures within 2% of ``runs/signoff.csv``), and the own checks passed. It
+built the same final DEF as the closing run, byte for byte. As at every
+release of over 10,000 cells, its DRC left out the kit's extra rules, which
+the closing run had passed.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 1385 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS muon_refit: 30 passed; not applicable: frozen, rebuilt, levels, faults

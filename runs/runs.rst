@@ -200,3 +200,12 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,216,426
      - closing_signoff
+   * - ``e8ac208``, clean checkout
+     - GDS and a whole sign-off at the release bars, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC without the extra rules
+     - 1,216,426
+     - closing_signoff
