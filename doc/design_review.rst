@@ -128,3 +128,37 @@ ring's connection and the plan's strap layers through the layout.
      - medium
      - The core has no Metal5 straps; Metal5 stays over the macros. A trial run gave no gain in drop and 29 overflowing gcell edges against 12.
      - run record "Power grid work"
+
+
+Release 1.2 review
+==================
+
+The station mask of release 1.2, added as a functional ECO on release 1.1,
+changes the architecture, so its plan was reviewed in the same way. Resets,
+AHB errors, table loads, BIST, scan, mid-traffic writes and the budgets were
+worked through it. One serious fault was shown, and the other cases held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - Lane 0 runs with bit 0 of ``STATION_MASK`` set, and a four-station candidate puts pattern 1110 on the fit macros' address with the read enabled for the next edge. ``rst_n`` falls 0.4 ns before that edge. A mask flop cleared asynchronously drops at once and moves address bit 0 of both fit macros inside their setup window, while the enable flops still hold the read enabled, so table contents do not survive the reset.
+     - high
+     - The mask flops are reset synchronously on ``rst_sram_n``, with the flops that drive the SRAM enables, so the mask clears at the second ``clk`` edge after ``rst_n`` falls.
+     - ``scripts/address_hold`` on the patched RTL and on the ECO's final netlist. It resets the core in mid-traffic with a ``STATION_MASK`` bit set and asserts that the fit-table address pins hold still from the fall of ``rst_n`` to the next ``clk`` edge while the read is enabled.
+   * - ER-2
+     - Each lane's BIST register already has a macro mask field, ``MASK``, so "bit `s` of the mask" is ambiguous to whoever verifies from the specification
+     - low
+     - The register is named ``STATION_MASK`` wherever its bits are named.
+     - None; the register map of the interface specification
+   * - ER-3
+     - The plan counted only the write strobe and four data bits as crossing the die, but each lane's four read-back bits also return to the register logic
+     - low
+     - The read-back bits are counted among the crossing nets, so the ECO's bound on rerouted nets is set from the right count.
+     - The ECO sign-off's frozen figures against its own goals

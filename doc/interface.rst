@@ -142,6 +142,13 @@ Every transfer below ends with ERROR and changes nothing:
   starting or busy.
 * A ``LANE_CTRL`` write that ``LANE_CTRL`` below refuses.
 
+In each lane's register window, ``0x0110 + 0x20L`` is decoded as
+``STATION_MASK``, while ``0x0114 + 0x20L`` to ``0x011C + 0x20L`` are not named
+and still end with ERROR. A ``STATION_MASK`` access is a core-domain access,
+so it ends with ERROR while the core reset flag is set. A lane's hold, BIST
+run or ``TABLES_INVALID`` never refuses it, and it never writes another
+register.
+
 BUSY and IDLE transfers get a zero-wait OKAY. ``hburst`` and ``hprot`` are not
 used, so a burst is served beat by beat.
 
@@ -149,18 +156,19 @@ used, so a burst is served beat by beat.
 Register map
 ============
 
-======================  ==============  =====  ====================================
-Address                 Register        Clock  Access
-======================  ==============  =====  ====================================
-``0x0000``              ``ID``          hclk   RO, ``0x4D524631``
-``0x0004``              ``STATUS``      hclk   RO
-``0x0100 + 0x20L``      ``LANE_CTRL``   clk    RW, lane `L` (0 to 2)
-``0x0104 + 0x20L``      ``BEAMSPOT``    clk    RW
-``0x0108 + 0x20L``      ``SECTOR``      clk    RW
-``0x010C + 0x20L``      ``DROP_COUNT``  clk    RO; a write clears it
-``0x0180 + 4s``         ``LEVER``       clk    RW, station `s` (0 to 3), shared
-``0x4000 + 0x4000L``    tables          clk    Lane `L`, below
-======================  ==============  =====  ====================================
+======================  ================  =====  ====================================
+Address                 Register          Clock  Access
+======================  ================  =====  ====================================
+``0x0000``              ``ID``            hclk   RO, ``0x4D524631``
+``0x0004``              ``STATUS``        hclk   RO
+``0x0100 + 0x20L``      ``LANE_CTRL``     clk    RW, lane `L` (0 to 2)
+``0x0104 + 0x20L``      ``BEAMSPOT``      clk    RW
+``0x0108 + 0x20L``      ``SECTOR``        clk    RW
+``0x010C + 0x20L``      ``DROP_COUNT``    clk    RO; a write clears it
+``0x0110 + 0x20L``      ``STATION_MASK``  clk    RW
+``0x0180 + 4s``         ``LEVER``         clk    RW, station `s` (0 to 3), shared
+``0x4000 + 0x4000L``    tables            clk    Lane `L`, below
+======================  ================  =====  ====================================
 
 ``STATUS``
     Bit 0, ``CORE_RESET``: the core reset flag. Other bits read 0.
@@ -195,6 +203,28 @@ Address                 Register        Clock  Access
     Bits 15:0, candidates dropped while the lane was held; it stops at
     ``0xFFFF``. Reset 0. A write of any value clears it. A drop in the
     cycle of the clear counts, so the register then reads 1.
+
+``STATION_MASK``
+    ======  ===========================================  =====  ======
+    Bits    Description                                  Reset  Access
+    ======  ===========================================  =====  ======
+    3:0     Bit `s` of ``STATION_MASK`` set leaves       0      RW
+            station `s` out of the lane's refit
+    31:4    0; ignored on write                                 RO
+    ======  ===========================================  =====  ======
+
+    A masked station counts as absent (design plan, "Station mask"). Its
+    bit of the result's station pattern is 0, and it takes no part in the
+    fit-table address, the fit, the pass mask or the count of passing
+    stations. A candidate takes the value at edge 2 and keeps it, so a
+    write in mid-traffic never mixes two values in one result.
+
+    The reset is synchronous, on the core reset as synchronized for the
+    SRAM control flops (design plan, "Resets"). The register therefore
+    clears at the second rising edge of ``clk`` after ``rst_n`` falls, not
+    at once. Its bits reach the address pins of the two fit tables through
+    the station pattern, and those pins must hold still while a read is
+    enabled. An AHB or TAP reset leaves the register unchanged.
 
 ``LEVER``
     Bits 7:0, the lever arm of station `s`, unsigned; reset 0. Shared by
@@ -356,51 +386,64 @@ acknowledge low, the slave also starts no core request.
 When requests meet
 ==================
 
-================================================  =============================================
-Case                                              Outcome
-================================================  =============================================
-Candidate on a lane whose hold changes            Either refitted completely or dropped and
-                                                  counted
-Table access while the lane is held but not       The access waits until the lane has drained
-drained
-Table access to a lane that is not held           ERROR, nothing changes
-Table access during that lane's BIST run          ERROR, nothing changes
-BIST start on a lane that software has not held   The start sets hold and ``TABLES_INVALID``;
-                                                  the engine waits for the drain
-BIST start and ``LANE_CTRL`` write in one cycle   The start wins; the write ends with ERROR
-``LANE_CTRL`` write clearing hold with            ERROR, nothing changes
-``TABLES_INVALID`` set, or during a run
-Table access in flight when a BIST start          The access was accepted first and completes.
-arrives                                           The engine starts its entry guard at the edge
-                                                  at which the access ends, or where it would
-                                                  on an idle lane if that is later (table
-                                                  below)
-``BEAMSPOT`` write in mid-traffic                 Each candidate uses one value, taken at edge 4
-``SECTOR`` or ``LEVER`` write in mid-traffic      Each candidate uses the old or new value of
-                                                  each register
-Core reset in mid-transfer                        The transfer ends with ERROR; the access may
-                                                  or may not have taken effect
-Core reset shorter than one ``hclk`` period       The same: the flag is set asynchronously
-AHB access in the first ``hclk`` cycle after the  ERROR while the flag is set, which it is at
-core reset ends                                   the first three rising edges of ``hclk``;
-                                                  served once it has cleared
-AHB reset in mid-transfer                         The slave returns to idle; the core access may
-                                                  still take effect; no other word changes
-AHB reset while the core reset flag is set        The flag stays set through the reset and for
-                                                  transfers taken at the first three rising
-                                                  edges of ``hclk`` after ``hresetn`` rises
-AHB access in the first cycle after ``hresetn``   Taken and served, except that a core-domain
-rises                                             or table access ends with ERROR while the
-                                                  core reset flag is set ("Resets")
-Candidate in the first cycles after ``rst_n``     Ignored up to edge 3 after ``rst_n`` rises;
-rises                                             accepted from edge 4
-TAP reset during a BIST run                       The run stops; hold and ``TABLES_INVALID``
-                                                  stay set
-TAP access in the first ``jtag_tck`` cycle after  Taken: the TAP leaves Test-Logic-Reset on the
-``jtag_trst_n`` rises                             first edge with ``jtag_tms`` low
-Core reset during a BIST run                      The engine returns to idle; the tables are
-                                                  invalid, and ``RUN`` at 1 does not restart it
-================================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Candidate on a lane whose hold changes
+     - Either refitted completely or dropped and counted
+   * - Table access while the lane is held but not drained
+     - The access waits until the lane has drained
+   * - Table access to a lane that is not held
+     - ERROR, nothing changes
+   * - Table access during that lane's BIST run
+     - ERROR, nothing changes
+   * - BIST start on a lane that software has not held
+     - The start sets hold and ``TABLES_INVALID``; the engine waits for the drain
+   * - BIST start and ``LANE_CTRL`` write in one cycle
+     - The start wins; the write ends with ERROR
+   * - ``LANE_CTRL`` write clearing hold with ``TABLES_INVALID`` set, or during a run
+     - ERROR, nothing changes
+   * - Table access in flight when a BIST start arrives
+     - The access was accepted first and completes. The engine starts its entry guard at the edge at which the access ends, or where it would on an idle lane if that is later (table below)
+   * - ``BEAMSPOT`` write in mid-traffic
+     - Each candidate uses one value, taken at edge 4
+   * - ``STATION_MASK`` write in mid-traffic
+     - Each candidate uses exactly one value, the one that the register holds at the candidate's edge 2. Its result's station pattern shows which stations it used
+   * - ``STATION_MASK`` write to a held lane
+     - OKAY, and the write takes effect. Candidates refitted after the lane is released use the new value
+   * - ``STATION_MASK`` write during that lane's BIST run
+     - OKAY, and the write takes effect. The run, hold and ``TABLES_INVALID`` are not changed
+   * - ``SECTOR`` or ``LEVER`` write in mid-traffic
+     - Each candidate uses the old or new value of each register
+   * - Core reset in mid-transfer
+     - The transfer ends with ERROR; the access may or may not have taken effect
+   * - Core reset in mid-traffic with a ``STATION_MASK`` bit set
+     - Candidates in flight are lost, and the result ports carry zeros with ``valid`` low. The table contents survive, so a table read after the reset returns the words loaded before it. ``STATION_MASK`` clears at the second rising edge of ``clk`` after ``rst_n`` falls and reads 0 once the flag has cleared, even if a write to it was cut by the reset
+   * - Core reset shorter than one ``hclk`` period
+     - The same: the flag is set asynchronously
+   * - AHB access in the first ``hclk`` cycle after the core reset ends
+     - ERROR while the flag is set, which it is at the first three rising edges of ``hclk``; served once it has cleared
+   * - ``STATION_MASK`` access in the first ``hclk`` cycle after the core reset ends
+     - As any core-domain access: ERROR while the flag is set. Once it has cleared, a read returns 0 and a write takes effect
+   * - AHB reset in mid-transfer
+     - The slave returns to idle; the core access may still take effect; no other word changes
+   * - AHB reset while the core reset flag is set
+     - The flag stays set through the reset and for transfers taken at the first three rising edges of ``hclk`` after ``hresetn`` rises
+   * - AHB access in the first cycle after ``hresetn`` rises
+     - Taken and served, except that a core-domain or table access ends with ERROR while the core reset flag is set ("Resets")
+   * - ``STATION_MASK`` access in the first cycle after ``hresetn`` rises
+     - Taken and served, unless the core reset flag is set. The register keeps the value that it had before the AHB reset
+   * - Candidate in the first cycles after ``rst_n`` rises
+     - Ignored up to edge 3 after ``rst_n`` rises; accepted from edge 4. It uses ``STATION_MASK`` at 0 unless a write has taken effect since the reset
+   * - TAP reset during a BIST run
+     - The run stops; hold and ``TABLES_INVALID`` stay set
+   * - TAP access in the first ``jtag_tck`` cycle after ``jtag_trst_n`` rises
+     - Taken: the TAP leaves Test-Logic-Reset on the first edge with ``jtag_tms`` low
+   * - Core reset during a BIST run
+     - The engine returns to idle; the tables are invalid, and ``RUN`` at 1 does not restart it
 
 A BIST start that meets a table access on its own lane takes effect as below.
 The cycles are those of the access on the lane's table port ("Tables"). On an

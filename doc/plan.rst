@@ -44,8 +44,9 @@ Bits                   Width  Type      Field
 ``111:108``            4      unsigned  phi bin
 =====================  =====  ========  =====================================
 
-Station `s` is present when its quality is not 0. The station pattern is the
-4-bit mask with bit `s` set for each present station.
+Station `s` is present when its quality is not 0 and bit `s` of the lane's
+``STATION_MASK`` register is 0 ("Station mask" below). The station pattern is
+the 4-bit vector with bit `s` set for each present station.
 
 Refit arithmetic
 ----------------
@@ -144,8 +145,10 @@ add or one macro access.
 Edge    Stage
 ======  ======================================================================
 1       Link port registers
-2       Lane input registers; the alignment, fit and momentum tables take
-        their addresses from the link port registers
+2       Lane input registers and tag; the alignment, fit and momentum
+        tables take their addresses from the link port registers, and the
+        station pattern of the fit address and the tag is masked by
+        ``STATION_MASK``
 3       Table outputs registered at the macro pins
 4       Aligned positions and bending angles, beamspot subtracted
 5       Wire stage: aligned values move east to the multipliers
@@ -166,6 +169,38 @@ A candidate sampled at rising edge `n` leaves the east port registers at edge
 ``n + 13``: the result is on the port from just after edge ``n + 13`` until
 edge ``n + 14``, where the receiver samples it. The latency is 13 cycles for
 every candidate and every lane, against the limit of 16.
+
+Station mask
+------------
+
+Each lane has its own ``STATION_MASK`` register, which leaves chosen
+stations out of the lane's refit, for example the station of a noisy
+chamber. Bit `s` of ``STATION_MASK`` enters between the link port registers
+and edge 2. Station `s`'s quality-not-zero term is ANDed with the inverted
+bit, and edge 2 samples the masked pattern into the lane's tag register and
+the address of the fit macros. A candidate therefore uses exactly one value
+of the register, the value that it holds at the candidate's edge 2. A masked
+station is absent everywhere that the pattern reaches:
+
+==================================  ==========================================
+Use of the pattern                  Masked station `s`
+==================================  ==========================================
+fit_curvature and fit_phi address   Read at ``{eta, pattern}`` with bit `s` at 0
+Relative position ``x[s]``          0, so it adds nothing to ``Sc`` or ``Sp``
+Pass mask                           Bit `s` is 0
+Number of passing stations          Not counted
+Result word, station pattern        Bit `s` is 0
+==================================  ==========================================
+
+The alignment, momentum and window tables are not addressed by the pattern
+and read as before. The latency and the rate do not change.
+
+A candidate whose present stations are all masked leaves as a candidate with
+pattern 0 does, with ``valid`` high at the usual edge. Both sums are 0, so
+``c = 0`` and ``v = b``. The q/pT is then the offset of the momentum word,
+``q = o``, and the momentum bin is ``m = min(|o| >> 11, 15)``. The pass mask,
+the station pattern and the count are 0, no saturation bit is set, and the
+eta, phi and sector fields are filled as usual.
 
 
 Memories and table load
@@ -219,7 +254,8 @@ No reset may move a macro's pins inside its setup window:
   selects an address source, are reset synchronously from a core reset whose
   assertion is also synchronized to ``clk`` (``rst_sram_n`` below). The hold
   bits and the link valid flops are among them, since they gate the enables
-  of the stage-2 reads.
+  of the stage-2 reads. So are the ``STATION_MASK`` flops, since they reach
+  the fit-table address through the station pattern.
 * An access cut by a reset of either domain may or may not take effect. No
   other entry changes.
 
@@ -249,10 +285,11 @@ Resets
     second rising edge of ``clk`` after ``rst_n`` rises, as ``rst_core_n``.
     A third flop without reset gives ``rst_sram_n``, which is asserted and
     released one cycle after ``rst_core_n`` and is used as a synchronous
-    reset by the SRAM control flops and the link valid flops. The first
-    candidate accepted is the one sampled at the fourth rising edge of
-    ``clk`` after ``rst_n`` rises (with ``rst_n`` meeting setup to the first
-    edge). Candidates presented earlier are ignored and not counted.
+    reset by the SRAM control flops, the link valid flops and the
+    ``STATION_MASK`` flops. The first candidate accepted is the one sampled
+    at the fourth rising edge of ``clk`` after ``rst_n`` rises (with
+    ``rst_n`` meeting setup to the first edge). Candidates presented earlier
+    are ignored and not counted.
 ``hresetn`` (AHB)
     Asserted asynchronously and released synchronously to ``hclk``, as
     AMBA AHB-Lite requires. It resets the AHB slave directly, without a
@@ -268,12 +305,12 @@ A reset of one domain leaves the other two running:
 
 * Core reset alone. Candidates in flight are lost and no result appears for
   them. The result ports carry zeros with ``valid`` low. Every lane is held
-  with ``TABLES_INVALID`` set, the beamspot, sector, lever-arm and counter
-  registers take their reset values, and every BIST engine returns to idle
-  with the macros on their functional port. SRAM contents survive, except a
-  word cut in mid-write or the words of a BIST run in progress. A pending
-  core access over AHB ends with ERROR, and new core accesses end with ERROR
-  until the flag clears. The TAP is untouched, and a ``RUN`` bit left at 1 does
+  with ``TABLES_INVALID`` set, the beamspot, station mask, sector, lever-arm
+  and counter registers take their reset values, and every BIST engine
+  returns to idle with the macros on their functional port. SRAM contents
+  survive, except a word cut in mid-write or the words of a BIST run in
+  progress. A pending core access over AHB ends with ERROR, and new core
+  accesses end with ERROR until the flag clears. The TAP is untouched, and a ``RUN`` bit left at 1 does
   not start a new run.
 * AHB reset alone. The AHB slave returns to idle and its response is OKAY
   with ``hreadyout`` high. A core access in flight may still complete in the
@@ -394,14 +431,41 @@ Sizes and margins
 Cell count
 ----------
 
-The plan is 9,000 cells per lane and 6,000 shared, 33,000 in all. The lane
-count is fixed at three, the only value that gives the 15 SRAMs of the target.
-The trial synthesis count and the sizing decision are recorded in the run
-records.
+The planned size is 57,262 cells at three lanes, as the trial synthesis
+measured it (run record "Trial synthesis"), against the requirement's
+estimate of 9,000 cells per lane and 6,000 shared, 33,000 in all. A lane
+comes to about 17,950 cells, 8,950 over its estimate, and the excess lies in
+its multipliers. The estimate left out the carry arrays of their partial
+products (stages 6 and 8) and the adder trees that sum them in stage 7. The
+shared logic, 3,382 cells, is under its estimate. The lane count is fixed at
+three, the only value that gives the 15 SRAMs of the target.
 
 Each lane holds 13 multipliers: eight of 15 by 16 bits for the fit, one of 16
 by 16 bits for the momentum and four of 16 by 8 bits for the predicted bending
 angles. The operand widths are the exact widths of the arithmetic above.
+
+Release 1.2
+-----------
+
+The station mask adds 12 flops (four a lane) and a few tens of gates: the
+address decode and write enables, the read-back into the core's response,
+and four AND terms a lane. Each lane's mask flops and AND terms are placed
+beside its input logic at the west end of its channel, where the quality
+fields are decoded, on the path from the link port registers to the
+fit-table address. The shared register logic stays in the north strip, so
+these nets cross the die beside the register paths that ``BEAMSPOT``
+already uses:
+
+============  ==========================================  ====
+Net           Path                                        Nets
+============  ==========================================  ====
+Write strobe  Register logic to one lane                  3
+Write data    Register logic to all three lanes, shared   4
+Read-back     One lane to the register logic, four bits   12
+Total                                                     19
+============  ==========================================  ====
+
+The bound on rerouted nets for this release is set from that count.
 
 Area and utilization
 --------------------
