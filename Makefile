@@ -14,10 +14,21 @@ VIEWS_DIR = build/views
 VIEW_WORK_DIR = build/views_work
 VIEW_CORNERS = slow typ fast
 
+# Release 1.2: the station mask, as a functional ECO on the final database. The patch set is applied
+# to copies of the sources, which are synthesized once on their own as the reference of equivalence.
+ECO = station_mask
+ECO_DIR = build/$(ECO)
+ECO_SOURCES = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCES)/%)
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_FINAL = $(ECO_FLOW_DIR)/6_final
+
 include tools/tools.mk
 
 .PHONY: synth floorplan global_place place check_flow layout_image routed_image FORCE
-.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
+.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb $(ECO_FLOW_DIR)/%.sha256 $(ECO_FLOW_DIR)/%.odb
 .SECONDEXPANSION:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -94,33 +105,63 @@ STAGE_FILES_6_final = $(ROUTE_FILES) scripts/merge_gds.py
 # Sign-off and the project's own checks
 .PHONY: signoff
 FINAL = $(FLOW_DIR)/6_final
-OWN_CHECKS = "scripts/scan_shift $(FINAL).v" "scripts/scan_shift --damage $(FINAL).v" \
-    "scripts/reset_states $(FINAL).v" "scripts/reset_states --damage $(FINAL).v" \
-    "scripts/hold_share $(FINAL).def" "scripts/hold_share --damage $(FINAL).def" \
-    "scripts/check_floorplan $(FINAL).def" "scripts/check_floorplan --damage $(FINAL).def" \
-    "scripts/clock_tree_report $(FINAL).def" "scripts/clock_tree_report --damage $(FINAL).def"
+own_checks = "scripts/scan_shift $(1).v" "scripts/scan_shift --damage $(1).v" \
+    "scripts/reset_states $(1).v" "scripts/reset_states --damage $(1).v" \
+    "scripts/hold_share $(1).def" "scripts/hold_share --damage $(1).def" \
+    "scripts/check_floorplan $(1).def" "scripts/check_floorplan --damage $(1).def" \
+    "scripts/clock_tree_report $(1).def" "scripts/clock_tree_report --damage $(1).def"
+OWN_CHECKS = $(call own_checks,$(FINAL))
+ECO_OWN_CHECKS = $(call own_checks,$(ECO_FINAL)) \
+    "scripts/address_hold $(ECO_FINAL).v" "scripts/address_hold --damage $(ECO_FINAL).v"
+SIGNOFF_CONFIGS = signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
+SIGNOFF_LOGS = build/signoff_logs
 
-# Run the whole sign-off, then the project's own checks on the final layout, each checker also on a
-# damaged copy that it must fail; every check runs, and the target fails if any of them failed.
-# SIGNOFF_OPTIONS passes options such as --record or -j to the sign-off run.
+# Run the whole sign-off of release 1.1 and of the ECO side by side, then the project's own checks
+# on both final layouts, each checker also on a damaged copy that it must fail; every check runs,
+# and the target fails if any of them failed. SIGNOFF_OPTIONS passes options such as --record or
+# -j to both sign-off runs, so give each about half of the cores.
 SIGNOFF_OPTIONS ?=
-signoff: $(FINAL).odb views
-	@failed=""; \
-	for check in "signoff run signoff/muon_refit.toml $(SIGNOFF_OPTIONS)" $(OWN_CHECKS); do \
+signoff: $(FINAL).odb $(ECO_FINAL).odb views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; runs=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    log=$(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
+	    echo "signoff: running signoff run $$config $(SIGNOFF_OPTIONS), log in $$log"; \
+	    signoff run $$config $(SIGNOFF_OPTIONS) > $$log 2>&1 & \
+	    runs="$$runs $$!:$$config"; \
+	done; \
+	for run in $$runs; do \
+	    config=$${run#*:}; \
+	    wait $${run%%:*} || failed="$$failed    signoff run $$config\n"; \
+	    echo "signoff: $$config ended with: $$(tail -1 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log)"; \
+	done; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $$check || failed="$$failed    $$check\n"; \
 	done; \
 	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off run and the project's own checks passed"
+	echo "signoff: both sign-off runs and the project's own checks on both layouts passed"
 
-# Hand-off views of the final layout
-.PHONY: views handoff
+# Hand-off views of a final layout: release 1.1's by default, and the ECO's with ECO_VIEWS
+.PHONY: views handoff release_views release_handoff
 .PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256 $(VIEW_WORK_DIR)/constraints_%.sha256
 VIEW_FILES = flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
 VIEW_MODES = func shift mbist
 MODEL_CONSTRAINTS = $(CONSTRAINTS:constraints/%=$(VIEW_WORK_DIR)/constraints/%)
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+ECO_VIEWS = FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_WORK_DIR=$(ECO_DIR)/views_work SIGNOFF_RUN=build/signoff/$(TOP)_$(ECO)
 
-views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
+# Build both sets, and compare the ECO's abstract with release 1.1's, which the chip keeps
+views: release_views
+	$(MAKE) --no-print-directory release_views $(ECO_VIEWS)
+	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
+
+handoff: views
+	$(MAKE) --no-print-directory release_handoff
+	$(MAKE) --no-print-directory release_handoff $(ECO_VIEWS)
+
+release_views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
     $(VIEW_WORK_DIR)/models.checked $(VIEW_WORK_DIR)/models.damage_checked \
     $(VIEW_MODES:%=$(VIEW_WORK_DIR)/constraints_%.checked) $(VIEW_WORK_DIR)/constraints.damage_checked \
@@ -170,9 +211,43 @@ $(VIEW_WORK_DIR)/gds.damage_checked: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP)
 # Add the IR report of the last sign-off run to the hand-off, once that run is seen to have judged
 # this GDS. A failed report leaves no file behind.
 SIGNOFF_RUN = build/signoff/$(TOP)
-handoff: views
+release_handoff: release_views
 	@rm -f $(VIEWS_DIR)/$(TOP)_ir.txt
 	scripts/check_run_gds $(SIGNOFF_RUN) $(VIEWS_DIR)/$(TOP).gds
 	scripts/ir_hotspots $(SIGNOFF_RUN) > $(VIEW_WORK_DIR)/ir.txt || { rm -f $(VIEW_WORK_DIR)/ir.txt; exit 1; }
 	mv $(VIEW_WORK_DIR)/ir.txt $(VIEWS_DIR)/$(TOP)_ir.txt
 	@echo "handoff: IR report of $(SIGNOFF_RUN) written to $(VIEWS_DIR)/$(TOP)_ir.txt"
+
+# Release 1.2: the station mask ECO
+.PHONY: eco_sources eco_synth eco_edit eco_repair eco_final
+eco_sources: $(ECO_SOURCES)/applied
+eco_synth: $(ECO_SYNTH_DIR)/$(TOP).v
+eco_edit: $(ECO_FLOW_DIR)/1_edit.odb
+eco_repair: $(ECO_FLOW_DIR)/2_repair.odb
+eco_final: $(ECO_FINAL).odb
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call hash_files,$(RTL_FILES) $(sort $(wildcard tb/* model/*)) $(ECO_PATCHES))
+
+# Apply the patch set to fresh copies of the RTL, the model and the bench
+$(ECO_SOURCES)/applied: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	@touch $@
+
+$(ECO_SYNTH_DIR)/synth.sha256: FORCE | $(ECO_SOURCES)/applied
+	$(call hash_files,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS))
+
+# Stages of the ECO, each from the database of the one before; the last one is the flow's own finish
+ECO_STAGE_INPUT_1_edit = $(FLOW_DIR)/6_final.odb
+ECO_STAGE_SCRIPT_1_edit = eco/$(ECO)/edit.tcl
+ECO_STAGE_FILES_1_edit = $(SYNTH_DIR)/registers.tsv
+ECO_STAGE_INPUT_2_repair = $(ECO_FLOW_DIR)/1_edit.odb
+ECO_STAGE_SCRIPT_2_repair = eco/$(ECO)/repair.tcl
+ECO_STAGE_INPUT_6_final = $(ECO_FLOW_DIR)/2_repair.odb
+ECO_STAGE_SCRIPT_6_final = flow/finish.tcl
+
+$(ECO_FLOW_DIR)/%.sha256: FORCE | $$(ECO_STAGE_INPUT_$$*)
+	$(call hash_files,$(ECO_STAGE_INPUT_$*) $(ECO_STAGE_SCRIPT_$*) $(ECO_STAGE_FILES_$*) eco/$(ECO)/eco_steps.tcl $(FLOW_FILES) $(ROUTE_FILES) scripts/merge_gds.py)
