@@ -105,14 +105,16 @@ STAGE_FILES_6_final = $(ROUTE_FILES) scripts/merge_gds.py
 # Sign-off and the project's own checks
 .PHONY: signoff
 FINAL = $(FLOW_DIR)/6_final
-own_checks = "scripts/scan_shift $(1).v" "scripts/scan_shift --damage $(1).v" \
-    "scripts/reset_states $(1).v" "scripts/reset_states --damage $(1).v" \
-    "scripts/hold_share $(1).def" "scripts/hold_share --damage $(1).def" \
+own_checks = "scripts/scan_shift --out $(2)/scan_shift $(1).v" "scripts/scan_shift --damage --out $(2)/scan_shift_damage $(1).v" \
+    "scripts/reset_states --design $(3) --out $(2)/reset_states $(1).v" \
+    "scripts/reset_states --design $(3) --damage --out $(2)/reset_states_damage $(1).v" \
+    "scripts/hold_share --out $(2)/hold_share $(1).def" "scripts/hold_share --damage --out $(2)/hold_share_damage $(1).def" \
     "scripts/check_floorplan $(1).def" "scripts/check_floorplan --damage $(1).def" \
     "scripts/clock_tree_report $(1).def" "scripts/clock_tree_report --damage $(1).def"
-OWN_CHECKS = $(call own_checks,$(FINAL))
-ECO_OWN_CHECKS = $(call own_checks,$(ECO_FINAL)) \
-    "scripts/address_hold $(ECO_FINAL).v" "scripts/address_hold --damage $(ECO_FINAL).v"
+OWN_CHECKS = $(call own_checks,$(FINAL),build/checks,design.json)
+ECO_OWN_CHECKS = $(call own_checks,$(ECO_FINAL),$(ECO_DIR)/checks,eco/$(ECO)/design.json) \
+    "scripts/address_hold --out $(ECO_DIR)/checks/address_hold $(ECO_FINAL).v" \
+    "scripts/address_hold --damage --out $(ECO_DIR)/checks/address_hold_damage $(ECO_FINAL).v"
 SIGNOFF_CONFIGS = signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
 SIGNOFF_LOGS = build/signoff_logs
 
@@ -121,7 +123,7 @@ SIGNOFF_LOGS = build/signoff_logs
 # and the target fails if any of them failed. SIGNOFF_OPTIONS passes options such as --record or
 # -j to both sign-off runs, so give each about half of the cores.
 SIGNOFF_OPTIONS ?=
-signoff: $(FINAL).odb $(ECO_FINAL).odb views
+signoff: $(FINAL).odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; runs=""; \
 	for config in $(SIGNOFF_CONFIGS); do \

@@ -74,30 +74,41 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# List the nets of a signal's buffer tree: the net itself and those behind non-inverting buffers
+# List the nets of a signal's buffer tree: the net itself and those behind buffers and pairs of
+# inverters, which carry the same value
 proc buffer_tree {net} {
     set nets [list $net]
+    set inverted [list 0]
     for {set index 0} {$index < [llength $nets]} {incr index} {
         foreach iterm [load_pins [lindex $nets $index]] {
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
                 set output [$inst findITerm X]
-                if {[$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
+                set flip 0
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set output [$inst findITerm Y]
+                set flip 1
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+                lappend nets [$output getNet]
+                lappend inverted [expr {[lindex $inverted $index] ^ $flip}]
             }
         }
     }
-    return $nets
+    lmap tree_net $nets polarity $inverted { if {$polarity} { continue } else { set tree_net } }
 }
 
-# Give the net of a signal's buffer tree nearest a place that can take more loads, measured from
-# its driver, so that a new load adds no long wire and breaks no fanout limit
+# Give the net of a signal's buffer tree nearest a place that can take more loads, so that a new
+# load adds no long wire and breaks no fanout limit. A port's own net is never taken, since its
+# wiring and loads are part of the abstract that the chip keeps.
 proc tap {net place loads} {
     set best NULL
     set best_distance 1e9
     foreach candidate [buffer_tree $net] {
-        if {[llength [load_pins $candidate]] + $loads > $::max_fanout} {
+        if {[llength [load_pins $candidate]] + $loads > $::max_fanout || [llength [$candidate getBTerms]] > 0} {
             continue
         }
         set gap [nearest_pin $candidate $place]
