@@ -8,6 +8,8 @@ work=$3
 rtl_files=$4
 macros=$5
 threads=$6
+more_stages=${7:-}
+budget=${8:-600}
 top=muon_refit
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells_library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,6 +18,10 @@ cells_library=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$work/inputs"
 work=$(readlink -f "$work")
 stages=$(readlink -f "$stages")
+hints="'$stages'"
+if [ -n "$more_stages" ]; then
+    hints="$hints, '$(readlink -f "$more_stages")'"
+fi
 root=$PWD
 
 # Write the reference without the scan outputs, which the RTL ties low and layout rewires
@@ -59,7 +65,9 @@ EOF
 
 # Write the job: every clock listed, scan held off, and the crossings left to the timing checks.
 # The proof of the placed netlist takes under a minute, so ten minutes is ample and a longer run
-# fails, as CI's whole run has about twenty.
+# fails, as CI's whole run has about twenty. An ECO's netlist keeps the names of the synthesis
+# that its layout came from, so it is proved with that synthesis's stages as hints too, and with
+# the budget that its caller gives.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -75,9 +83,9 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_n: 0, hresetn: 0, jtag_trst_n: 0}
 reset_cycles: 4
-hints: ['$stages']
+hints: [$hints]
 threads: $threads
-budget_wall_s: 600
+budget_wall_s: $budget
 report_json: report.json
 log_file: eqcheck.log
 EOF
