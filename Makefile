@@ -221,12 +221,13 @@ release_handoff: release_views
 	@echo "handoff: IR report of $(SIGNOFF_RUN) written to $(VIEWS_DIR)/$(TOP)_ir.txt"
 
 # Release 1.2: the station mask ECO
-.PHONY: eco_sources eco_synth eco_edit eco_repair eco_final
+.PHONY: eco_sources eco_synth eco_edit eco_repair eco_final eco_equivalence
 eco_sources: $(ECO_SOURCES)/applied
 eco_synth: $(ECO_SYNTH_DIR)/$(TOP).v
 eco_edit: $(ECO_FLOW_DIR)/1_edit.odb
 eco_repair: $(ECO_FLOW_DIR)/2_repair.odb
 eco_final: $(ECO_FINAL).odb
+eco_equivalence: $(ECO_FINAL).equivalent
 
 $(ECO_DIR)/sources.sha256: FORCE
 	$(call hash_files,$(RTL_FILES) $(sort $(wildcard tb/* model/*)) $(ECO_PATCHES))

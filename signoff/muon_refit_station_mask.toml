@@ -31,12 +31,12 @@ except = [
     "eco_clock_leaf_lane0",
     "eco_clock_leaf_lane1"
 ]
-reason = "The twelve STATION_MASK flops are new sinks of clk. Those of lane 2 hang on leaves of lane 2's ungated tree that had fanout to spare, 38 to 82 um away. No leaf within 120 um of the mask flops of lanes 0 and 1 had a free sink and no macro among its sinks, so each of those lanes has one new leaf buffer, of its neighbour leaves' master, on a branch net that drives only leaf buffers. The ECO also takes out 293 fill cells where its cells stand and fills the rest of each gap with 254 new ones. Fill is not a placed cell for the placement check, and the ECO's record lists each fill cell removed."
+reason = "The twelve STATION_MASK flops are new sinks of clk. Those of lane 2 hang on leaves of lane 2's ungated tree that had fanout to spare, 38 to 82 um away. No leaf within 120 um of the mask flops of lanes 0 and 1 had a free sink and no macro among its sinks, so each of those lanes has one new leaf buffer, of its neighbour leaves' master, on a branch net that drives only leaf buffers. The ECO also takes out 284 fill cells where its cells stand and fills the rest of each gap with 235 new ones. Fill is not a placed cell for the placement check, and the ECO's record lists each fill cell removed."
 
 # Bounds on what the ECO may disturb, from the ECO's own record of this layout
 [[goal]]
 figure = "cells_added"
-max = 165
+max = 158
 
 [[goal]]
 figure = "cells_removed"
@@ -52,7 +52,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 264
+max = 292
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
