@@ -8,8 +8,9 @@ to the east, and the AHB-Lite, JTAG and scan ports are on the north edge. The
 south-east corner is left empty for the chip's process and temperature monitor.
 
 Every figure below comes from the layout of release 1.1 (commit
-``eee0f73``, tag ``v1.1``), which its whole sign-off run rebuilt from a clean
-checkout and signed off (run record "Closing sign-off"). Each table names the
+``eee0f73``), which its whole sign-off run rebuilt from a clean checkout and
+signed off (run record "Closing sign-off"), except in "Release 1.2: station
+mask", which gives the figures of the ECO's layout. Each table names the
 part of the run or the script that it is taken from. The function, the ports
 and the registers are defined in the design plan and the interface
 specification.
@@ -496,6 +497,56 @@ virus power to the taps with no more than 9.82 mV (VDD) and 14.17 mV (VSS)
 of drop, about 42 mOhm (VDD) and 61 mOhm (VSS) of resistance in common
 between the pads and the five taps of a rail.
 
+
+Release 1.2: station mask
+=========================
+
+Release 1.2 adds one register for software and changes nothing that the
+chip sees of the block. It is built as a functional ECO on the final layout
+of release 1.1: no cell of release 1.1 moved, was removed or changed size,
+and the clock tree keeps every buffer where it was. The figures below come
+from the closing run of the ECO (run record "Station mask ECO").
+
+For software, each lane has a ``STATION_MASK`` register at ``0x0110 +
+0x20L``. A set bit `s` leaves station `s` out of that lane's refit. The
+interface specification gives its fields, its reset and the cases where a
+write meets a candidate. The three addresses ended with ERROR in release 1.1
+and are now served. Every other address behaves as before, and with every
+mask at 0, its reset value, the results equal release 1.1's.
+
+For the chip, the abstract does not change. ``make views`` builds release
+1.1's set in ``build/views/`` and release 1.2's in
+``build/station_mask/views/``, and compares the two LEF files statement by
+statement. They are equal, the antenna figures of every pin included, so the
+outline, pins, pin order, keep-out, supply taps and layers are release 1.1's.
+The timing models are built anew from the ECO's layout. Their largest change
+is on the AHB address inputs: the slave's decode now also tells the
+``STATION_MASK`` addresses apart, and the setup arcs of ``haddr`` against
+``hclk`` grow by up to 2.1 ns at the slow corner (``haddr[2]``, from 2.02 to
+4.11 ns at the slowest input slew). They stay well inside the 9.0 ns input
+budget of the AHB ports. Other arcs move by the small changes of wiring that
+the rerouted nets bring.
+
+The ECO's figures, beside release 1.1's:
+
+======================================  ===========================  ===========================
+Figure                                  Release 1.1                  Release 1.2
+======================================  ===========================  ===========================
+Cells added, moved, removed, resized    n/a                          158, 0, 0, 0
+Setup, worst of every mode and corner   +0.496 ns (func, slow)       +0.496 ns (func, slow)
+Hold, worst of every mode and corner    +0.059 ns (shift, fast)      +0.060 ns (shift, fast)
+``clk`` insertion delay and skew, slow  2.124 ns, 0.276 ns           2.131 ns, 0.281 ns
+Port registers about their mean         98 ps                        98 ps
+IR drop at 1.25 x virus power           14.18 mV VDD, 9.83 mV VSS    14.11 mV VDD, 9.78 mV VSS
+Virus power, typical corner             224.4 mW                     223.2 mW
+Cell area, macros and fill aside        1,216,426 um2                1,218,781 um2
+======================================  ===========================  ===========================
+
+The supply taps carry the same currents to within 1%, so the chip's grid
+budget of "IR drop" holds for release 1.2 too. The ECO is not signed off:
+its sign-off run ended ``SIGNOFF OPEN`` on the ``equiv`` check alone, whose
+row in ``signoff/pending`` gives the reason, and the proof of its netlist
+against the patched RTL is open (run record "Station mask ECO").
 
 What was not checked
 ====================

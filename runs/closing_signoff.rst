@@ -9,8 +9,7 @@ stage, the hand-off views with their read-backs, the sign-off run and the
 project's own checks were all rebuilt from committed files. The own checks
 all passed, each also failing on its damaged input as it should. The run's
 figures are in ``runs/signoff.csv``. It closes the grid, clock tree and
-mutant work against the third sign-off (``683ec56``), and it is release 1.1
-(tag ``v1.1``).
+mutant work against the third sign-off (``683ec56``), and it is release 1.1.
 
 The same command had run first on commit ``9f98b5c`` and also ended
 ``SIGNOFF PASS``. Reading its output, the own clock tree report was found

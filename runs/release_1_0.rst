@@ -2,9 +2,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``f5e12c4``, tagged ``v1.0``. Its whole sign-off run
+Release 1.0 is commit ``f5e12c4``. Its whole sign-off run
 was made by ``make signoff SIGNOFF_OPTIONS="--record -j 12"`` in a clean
-checkout of the tag with an empty build folder, so synthesis, every layout
+checkout of that commit with an empty build folder, so synthesis, every layout
 stage, the hand-off views with their read-backs, the sign-off run and the
 project's own checks were all rebuilt from committed files. The run ended
 ``SIGNOFF FAIL``, and the own checks all passed, each also failing on its damaged input as it should. The run's figures are in

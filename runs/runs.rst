@@ -155,7 +155,7 @@ what each run decided.
      - 0
      - not recorded
      - clock_tree
-   * - ``f5e12c4`` (``v1.0``), working build
+   * - ``f5e12c4`` (release 1.0), working build
      - GDS, with a partial sign-off
      - +0.319
      - 0.000
@@ -164,7 +164,7 @@ what each run decided.
      - 0
      - 1,200,960
      - release_1_0
-   * - ``f5e12c4`` (``v1.0``), clean checkout
+   * - ``f5e12c4`` (release 1.0), clean checkout
      - GDS and a whole sign-off, ``SIGNOFF FAIL`` on DRC alone
      - +0.319
      - 0.000
@@ -191,7 +191,7 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,216,426
      - closing_signoff
-   * - ``eee0f73`` (``v1.1``), clean checkout
+   * - ``eee0f73`` (release 1.1), clean checkout
      - GDS and a whole sign-off, ``SIGNOFF PASS``
      - +0.378
      - 0.000
@@ -209,3 +209,22 @@ what each run decided.
      - 0, and no marker in sign-off's DRC without the extra rules
      - 1,216,426
      - closing_signoff
+   * - ``867d9e9`` (release 1.2), clean checkout, release 1.1's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - station_mask_eco
+   * - ``867d9e9`` (release 1.2), clean checkout, the ECO's configuration
+     - the ECO on release 1.1's final layout, GDS and a whole sign-off,
+       ``SIGNOFF OPEN`` on ``equiv``
+     - +0.377
+     - 0.000
+     - +0.103
+     - not rerouted as a whole (292 nets rerouted)
+     - 0, and no marker in sign-off's DRC
+     - 1,218,781
+     - station_mask_eco
