@@ -16,3 +16,20 @@ muon_refit,setup_slack_ns,0.496449
 muon_refit,synth_cells,57262
 muon_refit,timed_endpoints,59794
 muon_refit,wire_length_um,5.9696e+06
+muon_refit_station_mask,bench_candidates_per_kcycle,3000
+muon_refit_station_mask,bench_latency_cycles,13
+muon_refit_station_mask,bench_workload_end_ns,70130
+muon_refit_station_mask,bench_workload_start_ns,14130
+muon_refit_station_mask,cell_area_um2,1.21878e+06
+muon_refit_station_mask,core_area_um2,4.40632e+06
+muon_refit_station_mask,die_area_um2,4.49756e+06
+muon_refit_station_mask,excepted_endpoints,3780
+muon_refit_station_mask,exceptions,16
+muon_refit_station_mask,hold_slack_ns,0.059698
+muon_refit_station_mask,max_delays_ns,47
+muon_refit_station_mask,period_ns,7
+muon_refit_station_mask,power_mw,223.222
+muon_refit_station_mask,setup_slack_ns,0.496448
+muon_refit_station_mask,synth_cells,57770
+muon_refit_station_mask,timed_endpoints,59866
+muon_refit_station_mask,wire_length_um,6.00572e+06
