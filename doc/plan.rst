@@ -465,7 +465,10 @@ Read-back     One lane to the register logic, four bits   12
 Total                                                     19
 ============  ==========================================  ====
 
-The bound on rerouted nets for this release is set from that count.
+These nets are among those that the ECO routes anew. The bound on rerouted
+nets in the ECO's sign-off comes from the ECO's own count of its layout,
+which also holds the nets whose pins it moved and the neighbours that the
+router changed (run record "Station mask ECO").
 
 Area and utilization
 --------------------
