@@ -176,9 +176,11 @@ Station mask
 Each lane has its own ``STATION_MASK`` register, which leaves chosen
 stations out of the lane's refit, for example the station of a noisy
 chamber. Bit `s` of ``STATION_MASK`` enters between the link port registers
-and edge 2. Station `s`'s quality-not-zero term is ANDed with the inverted
-bit, and edge 2 samples the masked pattern into the lane's tag register and
-the address of the fit macros. A candidate therefore uses exactly one value
+and edge 2, where the lane's input takes a masked station's quality as 0,
+which is how the lane tells an absent station. The quality field has no
+other reader than the station's quality-not-zero term, so the netlist ANDs
+that term with the inverted bit. Edge 2 samples the masked pattern into the
+lane's tag register and the address of the fit macros. A candidate therefore uses exactly one value
 of the register, the value that it holds at the candidate's edge 2. A masked
 station is absent everywhere that the pattern reaches:
 
