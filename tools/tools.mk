@@ -108,10 +108,15 @@ $(ECO_FLOW_DIR)/%.odb: $(ECO_FLOW_DIR)/%.sha256
 	STAGE_INPUT=$(ECO_STAGE_INPUT_$*) STAGE_OUTPUT=$(ECO_FLOW_DIR)/$* THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
 	    $(LAYPNR) -exit $(ECO_STAGE_SCRIPT_$*) > $(ECO_FLOW_DIR)/$*.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/$*.log; exit 1; }
 
-# Equivalence of the ECO's final netlist with the patched RTL, with the stages of both syntheses as
-# hints, since the netlist keeps release 1.1's names. ECO_EQUIVALENCE_BUDGET is in seconds.
-ECO_EQUIVALENCE_BUDGET ?= 3600
-$(ECO_FLOW_DIR)/%.equivalent: $(ECO_FLOW_DIR)/%.odb $(ECO_SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v tools/equivalence.sh
-	tools/equivalence.sh $(ECO_FLOW_DIR)/$*.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW_DIR)/equivalence_$* "$(ECO_RTL_FILES)" "$(MACROS)" $(THREADS) \
-	    $(SYNTH_DIR)/stages $(ECO_EQUIVALENCE_BUDGET)
+# Equivalence of the ECO's netlist with the patched RTL, in two proofs that meet at the patched RTL's
+# own synthesis: that synthesis against the RTL, with its stages as hints, and the ECO's netlist
+# against that synthesis, with the stages of both syntheses as hints, since the ECO's netlist keeps
+# release 1.1's names. The direct proof was left undecided after an hour.
+$(ECO_SYNTH_DIR)/$(TOP).equivalent: $(ECO_SYNTH_DIR)/$(TOP).v tools/equivalence.sh
+	tools/equivalence.sh $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/equivalence "$(ECO_RTL_FILES)" "$(MACROS)" $(THREADS)
+	@touch $@
+
+$(ECO_FLOW_DIR)/%.equivalent: $(ECO_FLOW_DIR)/%.odb $(ECO_SYNTH_DIR)/$(TOP).equivalent $(SYNTH_DIR)/$(TOP).v tools/equivalence.sh
+	tools/equivalence.sh $(ECO_FLOW_DIR)/$*.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW_DIR)/equivalence_$* "" "$(MACROS)" $(THREADS) \
+	    $(SYNTH_DIR)/stages 600 $(ECO_SYNTH_DIR)/$(TOP).v
 	@touch $@
