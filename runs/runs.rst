@@ -228,3 +228,22 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,218,781
      - station_mask_eco
+   * - ``0fd8024`` (release 1.2), clean checkout, release 1.1's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - station_mask_eco
+   * - ``0fd8024`` (release 1.2), clean checkout, the ECO's configuration
+     - the same ECO layout with the patch that closes ``equiv``, GDS and a
+       whole sign-off, ``SIGNOFF PASS``
+     - +0.377
+     - 0.000
+     - +0.103
+     - not rerouted as a whole (292 nets rerouted)
+     - 0, and no marker in sign-off's DRC
+     - 1,218,781
+     - station_mask_eco

@@ -30,6 +30,6 @@ muon_refit_station_mask,max_delays_ns,47
 muon_refit_station_mask,period_ns,7
 muon_refit_station_mask,power_mw,223.222
 muon_refit_station_mask,setup_slack_ns,0.496448
-muon_refit_station_mask,synth_cells,57770
+muon_refit_station_mask,synth_cells,57720
 muon_refit_station_mask,timed_endpoints,59866
 muon_refit_station_mask,wire_length_um,6.00572e+06

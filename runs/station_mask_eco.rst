@@ -3,40 +3,46 @@ Station mask ECO
 =================
 
 Release 1.2 adds a ``STATION_MASK`` register to each lane as a functional ECO
-on release 1.1's final layout. The closing run of commit ``867d9e9`` made
+on release 1.1's final layout. The closing run of commit ``0fd8024`` made
 both sign-off runs side by side with ``make signoff SIGNOFF_OPTIONS="--record
 -j 7"`` in a clean checkout with an empty build folder. It rebuilt release
 1.1 to the same final DEF (SHA-256 ``096a9307af8bcf3b``), applied the patch
 set, synthesized the patched RTL, ran the ECO's stages on release 1.1's
-final database, built both sets of hand-off views, and ran the project's own
-checks on both final layouts.
+final database (final DEF ``fce33eb8dce1d261``), built both sets of
+hand-off views, and ran the project's own checks on both final layouts, in
+120 minutes.
 
-Release 1.1 rebuilt to the same final DEF and its run ended ``SIGNOFF
-PASS`` with 29 checks passed. The ECO's run ended ``SIGNOFF OPEN``: 29 checks
-passed, the DRC with the kit's main and extra rules and LVS among them, and
-one stands open, ``equiv``, whose row in ``signoff/pending`` gives the
-command's fault (below). The project's own checks passed on both final
-layouts, each also failing on its damaged input as it should. Release 1.2 is
-therefore not signed off. ``runs/signoff.csv`` holds the figures of both
-runs.
+Both runs ended ``SIGNOFF PASS``: release 1.1 with 29 checks passed, as
+before, and the ECO with 30, the DRC of the kit's main and extra rules,
+LVS, ``equiv`` and the frozen figures against their goals among them.
+``signoff/pending`` is empty. The project's own checks passed on both final
+layouts, each also failing on its damaged input as it should.
+``runs/signoff.csv`` holds the figures of both runs.
 
 .. code-block:: text
 
-    PASS  drc          3 of 3 items passed, 6341 s
+    PASS  lvs          12 of 12 items passed, 2132 s
+    PASS  drc          3 of 3 items passed, 6041 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        9 of 9 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN muon_refit_station_mask (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS muon_refit_station_mask: 30 passed; not applicable: rebuilt, levels, faults, record
+
+An earlier closing run, of commit ``867d9e9``, had ended ``SIGNOFF OPEN`` on
+``equiv`` with the same layout; "Equivalence" below gives the cause and the
+change of the patch that closed it.
 
 The netlist change
 ==================
 
-The patch set in ``eco/station_mask/`` changes five RTL files: the AHB
+The patch set in ``eco/station_mask/`` changes four RTL files: the AHB
 slave decodes ``0x0110 + 0x20L``, the core-register unit holds the three
-masks with their write, read-back and synchronous reset, and each lane ANDs
-the inverted mask bit into each station's quality-not-zero term. The ECO
-makes the same change on the routed database, cell by cell, in two stages
+masks with their write, read-back and synchronous reset, and the top takes a
+masked station's quality as 0 where it hands the candidate to its lane. The
+quality field's only reader in the lane is the station's quality-not-zero
+term, so the ECO ANDs that term with the inverted mask bit. The ECO makes
+the change on the routed database, cell by cell, in two stages
 (``eco/station_mask/edit.tcl`` and ``repair.tcl``), and the flow's own
 finish stage fills, streams the GDS and writes the final views.
 
@@ -154,49 +160,67 @@ differs slightly.
 Equivalence
 ===========
 
-The ``rtl`` check compared the ECO's netlist with the patched RTL and
-passed: 1,307 of 29,376 compare points rest on 20,000 random cycles, as
-1,306 do for release 1.1. The gate-level bench passed on the ECO's netlist
-(24 of 24 runs, the four runs of the station mask among them), and the
-address-hold bench of review case ER-1 passed on it (30 checks).
-
-``equiv`` compares the ECO's netlist with the patched RTL synthesized on its
-own (``files.synth``), register by register, and ended with 8 registers
-that differ and 357 undecided:
+``equiv`` compares the ECO's netlist register by register with the patched
+RTL synthesized on its own (``files.synth``), and passed. The ``rtl`` check
+compared the ECO's netlist with the patched RTL and passed: 1,306 of 29,376
+compare points rest on 20,000 random cycles, as they do for release 1.1.
+The gate-level bench passed on the ECO's netlist (24 of 24 runs, the four
+runs of the station mask among them), and the address-hold bench of review
+case ER-1 passed on it (30 checks).
 
 .. code-block:: text
 
-    OPEN  equiv        5 of 6 items passed, 1146 s
-            fail registers: 8 of 8565 registers' next states differ from the synthesised netlist: u_ahb_registers.u_core_registers.response_data[0], ...
+    PASS  equiv        6 of 6 items passed, 816 s
+            note: compared only with scan_en = 0, scan_mode = 0
+    PASS  rtl          7 of 7 items passed, 1625 s
+            note: not a full proof: 1306 of 29376 compare points rest on 20000 random cycles (u_lane0.u_fit.curvature_7[0], ...)
 
-The 8 are ``response_data[7:0]``. The RTL reads ``table_rdata[table_lane]``,
-which is x at ``table_lane`` 3, a lane number that no table access can set,
-and the two syntheses gave that x different values in these bits (found by
-evaluating both netlists' next-state functions with ``table_lane`` at 3).
-The 357 undecided registers are stage-6 products of the lanes' fit
-multipliers, which the second synthesis built anew: ABC's bounded search
-leaves them open, and the check fails an undecided point. Guiding the second
-synthesis by release 1.1's operator choices (``-like``) cut them to 285,
-and with the mask applied in the top instead of the lane to 107, but not to
-none. The row stands in ``signoff/pending`` as a fault of the command, and
-the ``rtl`` check stands in.
+In the run of ``867d9e9``, ``equiv`` had ended with 8 registers that differ
+and 357 undecided, for two causes that the patch then removed.
 
-The project's proof of the ECO's netlist against the patched RTL
-(``make eco_equivalence``, eqcheck) is also open. With the stages of both
-syntheses as hints it leaves 237 compare points of the same multiplier
-registers undecided after 3,600 s; with the patched synthesis's stages
-alone 6,309 were left after 600 s. Release 1.1's final netlist proves
-against its RTL in 23 s, since its names are those of its own synthesis.
-The ECO's first netlist took the request synchronizer's output as it
-stands; that flop holds the complement of the request, because it resets to
-1, and eqcheck found the difference (a write taken before the request was
-synchronized). The bench had passed on it.
+- The register unit reads its lane registers and the table read word by a
+  lane index that can be 3 in the RTL, where there is no lane. No access
+  reaches lane index 3, since the AHB side ends those addresses with ERROR,
+  but ``equiv`` compares next states from any state. Synthesis takes such a
+  read as free, with a warning, and the second synthesis chose other values
+  in ``response_data[7:0]`` than release 1.1's gates, found by evaluating the
+  next-state functions of both netlists at lane index 3. The patch now gives
+  those reads the values of release 1.1's gates (lanes 1 and 2 ORed, and
+  lane 1 for three of the four ``LANE_CTRL`` bits), so that any synthesis of
+  the patched RTL has them. Coverage lists the two ``default`` items as not
+  reached.
+- The patch had added the mask inside ``refit_lane``, so the second
+  synthesis built the lanes anew, and 357 stage-6 products of the fit
+  multipliers came out in another structure that ABC's bounded search left
+  undecided. The patch now masks the quality where the top hands the
+  candidate to its lane, and ``refit_lane.sv`` stays as release 1.1 has it.
+  Synthesis then builds the lanes' products as before. Guiding the second
+  synthesis by release 1.1's operator choices, with the mask in the lane,
+  had left 285 undecided.
+
+The ECO's netlist did not change with the patch, since it already masked
+the quality-not-zero term and kept release 1.1's gates at lane index 3.
+
+The project's proof (``make eco_equivalence``, run on commit ``1d563e7``)
+goes in two steps that meet at the patched RTL's synthesis. It proved that
+synthesis equal to the patched RTL, with its stages as hints, and the ECO's
+final netlist equal to that synthesis, with the stages of both syntheses as
+hints, each in about a minute on four threads. A copy of the ECO's netlist
+with one NAND in the register unit made a NOR failed the second step: the
+search used up its budget with ``response_data[0]`` differing under a
+guessed pairing, and only a proof passes. A direct proof of the ECO's
+netlist against the patched RTL, with release 1.1's synthesis stages among
+the hints, was still undecided after 1,800 s with 2,142 compare points open,
+as it had been after 3,600 s in the earlier run. Release 1.1's final netlist
+proves against its RTL in 23 s, since its names are those of its own
+synthesis. The ECO's first netlist took the request synchronizer's output
+as it stands; that flop holds the complement of the request, because it
+resets to 1, and the equivalence proof found the difference (a write taken
+before the request was synchronized). The bench had passed on it.
 
 What was not run
 ================
 
-- ``make eco_equivalence`` did not finish a proof (above), and ``equiv``
-  is open.
 - The timing models of release 1.2 were built and read back, but, as for
   release 1.1, sign-off does not judge the views. Their ``haddr`` setup arcs
   grow by up to 2.1 ns at the slow corner (integration notes).
