@@ -247,3 +247,12 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,218,781
      - station_mask_eco
+   * - ``0fd8024`` (release 1.2), the same checkout, the ECO's configuration
+     - a whole sign-off at the release bars, ``SIGNOFF PASS``
+     - +0.377
+     - 0.000
+     - +0.103
+     - not rerouted as a whole (292 nets rerouted)
+     - 0, and no marker in sign-off's DRC
+     - 1,218,781
+     - station_mask_eco
