@@ -38,8 +38,8 @@ link_design $top
 # Keep the clock gates that the RTL places, also those held open
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-# Constrain in functional mode
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# Constrain in functional mode; a grade's mode file sources the locked constraints
+read_sdc -read_dir /opt/signoff -read_dir constraints $env(SYNTH_SDC)
 
 # Build, with the stages that the equivalence check follows
 synthesize -stages $output/stages

@@ -116,7 +116,7 @@ $(ECO_SYNTH_DIR)/$(TOP).equivalent: $(ECO_SYNTH_DIR)/$(TOP).v tools/equivalence.
 	tools/equivalence.sh $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/equivalence "$(ECO_RTL_FILES)" "$(MACROS)" $(THREADS)
 	@touch $@
 
-$(ECO_FLOW_DIR)/%.equivalent: $(ECO_FLOW_DIR)/%.odb $(ECO_SYNTH_DIR)/$(TOP).equivalent $(SYNTH_DIR)/$(TOP).v tools/equivalence.sh
+$(ECO_FLOW_DIR)/%.equivalent: $(ECO_FLOW_DIR)/%.odb $(ECO_SYNTH_DIR)/$(TOP).equivalent $(BASE_SYNTH_DIR)/$(TOP).v tools/equivalence.sh
 	tools/equivalence.sh $(ECO_FLOW_DIR)/$*.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW_DIR)/equivalence_$* "" "$(MACROS)" $(THREADS) \
-	    $(SYNTH_DIR)/stages 600 $(ECO_SYNTH_DIR)/$(TOP).v
+	    $(BASE_SYNTH_DIR)/stages 600 $(ECO_SYNTH_DIR)/$(TOP).v
 	@touch $@
