@@ -4,14 +4,11 @@ TOP = muon_refit
 # Every stage runs on four threads, whatever the command line says, since the layout stages give
 # other results on another thread count
 override THREADS := 4
-SYNTH_DIR = build/synth
-FLOW_DIR = build/flow
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+BASE_SYNTH_DIR = build/synth
+BASE_FLOW_DIR = build/flow
+BASE_RTL_FILES = $(sort $(wildcard rtl/*.sv))
 MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
-SYNTH_SDC = constraints/func.sdc
-VIEWS_DIR = build/views
-VIEW_WORK_DIR = build/views_work
+BASE_CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 VIEW_CORNERS = slow typ fast
 
 # Release 1.2: the station mask, as a functional ECO on the final database. The patch set is applied
@@ -20,10 +17,38 @@ ECO = station_mask
 ECO_DIR = build/$(ECO)
 ECO_SOURCES = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_RTL_FILES = $(RTL_FILES:%=$(ECO_SOURCES)/%)
+ECO_RTL_FILES = $(BASE_RTL_FILES:%=$(ECO_SOURCES)/%)
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_FINAL = $(ECO_FLOW_DIR)/6_final
+
+# Grade: 143 builds releases 1.1 and 1.2 at 7.0 ns; 160 builds the 160 MHz grade at 6.237 ns from
+# release 1.2's sources, with its own constraints and build folder. The layout scripts read the
+# grade from the environment.
+GRADE ?= 143
+export FLOW_GRADE := $(GRADE)
+GRADE_160_DIR = build/grade_160
+ifeq ($(GRADE),143)
+SYNTH_DIR = $(BASE_SYNTH_DIR)
+FLOW_DIR = $(BASE_FLOW_DIR)
+RTL_FILES = $(BASE_RTL_FILES)
+SOURCES_APPLIED =
+CONSTRAINTS = $(BASE_CONSTRAINTS)
+SYNTH_SDC = constraints/func.sdc
+VIEWS_DIR = build/views
+VIEW_WORK_DIR = build/views_work
+else ifeq ($(GRADE),160)
+SYNTH_DIR = $(GRADE_160_DIR)/synth
+FLOW_DIR = $(GRADE_160_DIR)/flow
+RTL_FILES = $(ECO_RTL_FILES)
+SOURCES_APPLIED = $(ECO_SOURCES)/applied
+CONSTRAINTS = $(BASE_CONSTRAINTS) $(sort $(wildcard grade_160/constraints/*.sdc))
+SYNTH_SDC = grade_160/constraints/func.sdc
+VIEWS_DIR = $(GRADE_160_DIR)/views
+VIEW_WORK_DIR = $(GRADE_160_DIR)/views_work
+else
+$(error GRADE must be 143 or 160, not $(GRADE))
+endif
 
 include tools/tools.mk
 
@@ -75,7 +100,7 @@ define hash_files
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sha256=) changed"; fi
 endef
 
-$(SYNTH_DIR)/synth.sha256: FORCE
+$(SYNTH_DIR)/synth.sha256: FORCE | $(SOURCES_APPLIED)
 	$(call hash_files,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS))
 
 $(FLOW_DIR)/%.sha256: FORCE | $$(STAGE_INPUT_$$*)
@@ -91,7 +116,7 @@ final: $(FLOW_DIR)/6_final.odb
 ROUTE_FILES = flow/settings_route.tcl flow/corners.tcl flow/parasitics.tcl tools/layout_hooks.tcl
 STAGE_INPUT_4_cts = $(FLOW_DIR)/3_place.odb
 STAGE_SCRIPT_4_cts = flow/cts.tcl
-STAGE_FILES_4_cts = $(ROUTE_FILES)
+STAGE_FILES_4_cts = $(ROUTE_FILES) flow/macro_clocks.tcl
 STAGE_INPUT_5_route = $(FLOW_DIR)/4_cts.odb
 STAGE_SCRIPT_5_route = flow/route.tcl
 STAGE_FILES_5_route = $(ROUTE_FILES)
@@ -230,7 +255,7 @@ eco_final: $(ECO_FINAL).odb
 eco_equivalence: $(ECO_FINAL).equivalent
 
 $(ECO_DIR)/sources.sha256: FORCE
-	$(call hash_files,$(RTL_FILES) $(sort $(wildcard tb/* model/*)) $(ECO_PATCHES))
+	$(call hash_files,$(BASE_RTL_FILES) $(sort $(wildcard tb/* model/*)) $(ECO_PATCHES))
 
 # Apply the patch set to fresh copies of the RTL, the model and the bench
 $(ECO_SOURCES)/applied: $(ECO_DIR)/sources.sha256
@@ -241,12 +266,12 @@ $(ECO_SOURCES)/applied: $(ECO_DIR)/sources.sha256
 	@touch $@
 
 $(ECO_SYNTH_DIR)/synth.sha256: FORCE | $(ECO_SOURCES)/applied
-	$(call hash_files,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS))
+	$(call hash_files,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(BASE_CONSTRAINTS))
 
 # Stages of the ECO, each from the database of the one before; the last one is the flow's own finish
-ECO_STAGE_INPUT_1_edit = $(FLOW_DIR)/6_final.odb
+ECO_STAGE_INPUT_1_edit = $(BASE_FLOW_DIR)/6_final.odb
 ECO_STAGE_SCRIPT_1_edit = eco/$(ECO)/edit.tcl
-ECO_STAGE_FILES_1_edit = $(SYNTH_DIR)/registers.tsv
+ECO_STAGE_FILES_1_edit = $(BASE_SYNTH_DIR)/registers.tsv
 ECO_STAGE_INPUT_2_repair = $(ECO_FLOW_DIR)/1_edit.odb
 ECO_STAGE_SCRIPT_2_repair = eco/$(ECO)/repair.tcl
 ECO_STAGE_INPUT_6_final = $(ECO_FLOW_DIR)/2_repair.odb

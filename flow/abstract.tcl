@@ -76,6 +76,6 @@ foreach corner {slow fast} {
 }
 
 # Time the functional mode on the built tree
-read_sdc constraints/func.sdc
+read_sdc $constraint_folder/func.sdc
 set_propagated_clock [all_clocks]
 puts [format "views: setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" [sta::worst_slack -max] [sta::worst_slack -min]]

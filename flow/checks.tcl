@@ -26,7 +26,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
         return $found
     }]
 }
-read_sdc constraints/flow.sdc
+read_sdc $constraint_folder/flow.sdc
 if {$damaged} {
     catch {set_input_delay 1.0 -clock clk [get_ports link9_valid]}
     lappend planted "constraint matches nothing"

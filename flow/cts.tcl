@@ -34,7 +34,7 @@ proc cell_area {} {
 estimate_parasitics -placement
 delete_clock [get_clocks clk]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew
-read_sdc constraints/flow.sdc
+read_sdc $constraint_folder/flow.sdc
 
 # Make a trunk buffer of clk at a place in core um, driven from a net, and give its new net
 set trunk_master [[ord::get_db] findMaster $clock_trunk_cell]
@@ -74,7 +74,9 @@ foreach sink [$port_net getITerms] {
             set in_band 1
         }
     }
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    if {[info exists macro_clock_lead] && [[$inst getMaster] isBlock]} {
+        dict lappend macro_clock_sinks $inst $sink
+    } elseif {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
         dict lappend lane_sinks $lane $sink
     } else {
         dict lappend lane_gates $lane $sink
@@ -192,6 +194,9 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+if {[info exists macro_clock_lead]} {
+    source $flow/macro_clocks.tcl
+}
 report_cts -out_file $reports/cts.rpt
 
 # Keep the trunk and its padding as made through the repairs
@@ -222,7 +227,7 @@ detailed_placement
 
 # Read the constraints again, so that the port budgets count from the mean arrival of each tree
 set clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_sdc $constraint_folder/flow.sdc
 set_propagated_clock [all_clocks]
 
 # Repair setup behind the trees, keeping the logic as synthesis built it

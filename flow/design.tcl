@@ -9,7 +9,7 @@ if {[string match *.v $env(STAGE_INPUT)]} {
 }
 
 # Constrain for layout and set the wire values
-read_sdc constraints/flow.sdc
+read_sdc $constraint_folder/flow.sdc
 source $platform/setRC.tcl
 
 # Give the vias the technology LEF's resistance, in place of the platform's tenth

@@ -2,6 +2,17 @@
 
 # Design and views
 set top muon_refit
+
+# Grade: 143 for releases 1.1 and 1.2, 160 for the 160 MHz grade, each with its own mode files
+set grade 143
+if {[info exists env(FLOW_GRADE)]} {
+    set grade $env(FLOW_GRADE)
+}
+set constraint_folders {143 constraints 160 grade_160/constraints}
+if {![dict exists $constraint_folders $grade]} {
+    error "settings: no grade $grade, only [dict keys $constraint_folders]"
+}
+set constraint_folder [dict get $constraint_folders $grade]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}

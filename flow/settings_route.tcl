@@ -36,6 +36,15 @@ set clock_lane_driver_x 40.0
 set clock_padding_cell sg13g2_buf_4
 set clock_padding_step 0.13
 
+# Clock tree, 160 MHz grade: each macro's clock pins on a net of their own, driven by this cell and
+# ahead of the registers at its read-data pins by a lead in ns at the slow corner, as estimated
+# before routing. The grade's plan asks for 0.2 to 0.3 ns on the routed layout.
+if {$grade == 160} {
+    set macro_clock_cell sg13g2_buf_4
+    set macro_clock_lead {0.22 0.28}
+    set macro_clock_padding_cells {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+}
+
 # Clock tree: distance in um between padding cells, which stand in a row west of the branch they delay,
 # so that they do not crowd the lane hub
 set clock_padding_spacing 40.0

@@ -13,7 +13,7 @@ set mode $env(VIEW_MODE)
 # has no inner pins for a -reference_pin and carries the tree's latency in its clock tree arcs, so
 # the top's own tree brings the block's registers level with its own before these budgets apply.
 set clock_tree_built 0
-read_sdc constraints/$mode.sdc
+read_sdc $constraint_folder/$mode.sdc
 
 # Write the mode's constraints on the built tree
 set_propagated_clock [all_clocks]
