@@ -166,6 +166,20 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         replace_cell [get_cells [$padding_cell getName]] [lindex $best 0]
         set lead [lindex $best 2]
     }
-    puts [format "macro clocks: %s on %s, %d levels above the leaf %s, %d padding cells, %d read-data registers at %.3f ns, lead %.3f ns" \
-        $name [$macro_net getName] $level $common_leaf $padding [llength $registers] $register_mean $lead]
+
+    # Size the macro's buffer for the lead nearest the middle of the range
+    set best {}
+    foreach master $macro_clock_cells {
+        replace_cell [get_cells [$buffer getName]] $master
+        estimate_parasitics -placement
+        set trial [expr {$register_mean - [slow_arrival $name/A_CLK]}]
+        set miss [expr {abs($trial - ($macro_clock_lo + $macro_clock_hi) / 2.0)}]
+        if {$best eq {} || $miss < [lindex $best 1]} {
+            set best [list $master $miss $trial]
+        }
+    }
+    replace_cell [get_cells [$buffer getName]] [lindex $best 0]
+    set lead [lindex $best 2]
+    puts [format "macro clocks: %s on %s, a %s %d levels above the leaf %s, %d padding cells, %d read-data registers at %.3f ns, lead %.3f ns" \
+        $name [$macro_net getName] [lindex $best 0] $level $common_leaf $padding [llength $registers] $register_mean $lead]
 }

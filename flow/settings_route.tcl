@@ -41,6 +41,7 @@ set clock_padding_step 0.13
 # before routing. The grade's plan asks for 0.2 to 0.3 ns on the routed layout.
 if {$grade == 160} {
     set macro_clock_cell sg13g2_buf_4
+    set macro_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
     set macro_clock_lead {0.22 0.28}
     set macro_clock_padding_cells {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 }
