@@ -35,6 +35,7 @@ RTL_FILES = $(BASE_RTL_FILES)
 SOURCES_APPLIED =
 CONSTRAINTS = $(BASE_CONSTRAINTS)
 SYNTH_SDC = constraints/func.sdc
+MODE_SDC_FOLDER = constraints
 VIEWS_DIR = build/views
 VIEW_WORK_DIR = build/views_work
 else ifeq ($(GRADE),160)
@@ -44,6 +45,7 @@ RTL_FILES = $(ECO_RTL_FILES)
 SOURCES_APPLIED = $(ECO_SOURCES)/applied
 CONSTRAINTS = $(BASE_CONSTRAINTS) $(sort $(wildcard grade_160/constraints/*.sdc))
 SYNTH_SDC = grade_160/constraints/func.sdc
+MODE_SDC_FOLDER = grade_160/constraints
 VIEWS_DIR = $(GRADE_160_DIR)/views
 VIEW_WORK_DIR = $(GRADE_160_DIR)/views_work
 else
@@ -136,19 +138,43 @@ own_checks = "scripts/scan_shift --out $(2)/scan_shift $(1).v" "scripts/scan_shi
     "scripts/hold_share --out $(2)/hold_share $(1).def" "scripts/hold_share --damage --out $(2)/hold_share_damage $(1).def" \
     "scripts/check_floorplan $(1).def" "scripts/check_floorplan --damage $(1).def" \
     "scripts/clock_tree_report $(1).def" "scripts/clock_tree_report --damage $(1).def"
-OWN_CHECKS = $(call own_checks,$(FINAL),build/checks,design.json)
+OWN_CHECKS = $(call own_checks,$(BASE_FLOW_DIR)/6_final,build/checks,design.json)
 ECO_OWN_CHECKS = $(call own_checks,$(ECO_FINAL),$(ECO_DIR)/checks,eco/$(ECO)/design.json) \
     "scripts/address_hold --out $(ECO_DIR)/checks/address_hold $(ECO_FINAL).v" \
     "scripts/address_hold --damage --out $(ECO_DIR)/checks/address_hold_damage $(ECO_FINAL).v"
-SIGNOFF_CONFIGS = signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
+
+# The 160 MHz grade's checks: its utilization held in a band of a point about 53%, and each macro's
+# clock pins on one net, 0.2 to 0.3 ns ahead of its read-data registers at the slow corner
+GRADE_160_FINAL = $(GRADE_160_DIR)/flow/6_final
+GRADE_160_CHECKS = $(GRADE_160_DIR)/checks
+GRADE_160_OWN_CHECKS = \
+    "scripts/scan_shift --out $(GRADE_160_CHECKS)/scan_shift $(GRADE_160_FINAL).v" \
+    "scripts/scan_shift --damage --out $(GRADE_160_CHECKS)/scan_shift_damage $(GRADE_160_FINAL).v" \
+    "scripts/reset_states --design grade_160/design.json --out $(GRADE_160_CHECKS)/reset_states $(GRADE_160_FINAL).v" \
+    "scripts/reset_states --design grade_160/design.json --damage --out $(GRADE_160_CHECKS)/reset_states_damage $(GRADE_160_FINAL).v" \
+    "scripts/hold_share --out $(GRADE_160_CHECKS)/hold_share $(GRADE_160_FINAL).def" \
+    "scripts/hold_share --damage --out $(GRADE_160_CHECKS)/hold_share_damage $(GRADE_160_FINAL).def" \
+    "scripts/check_floorplan --utilization-band 52.5 53.5 $(GRADE_160_FINAL).def" \
+    "scripts/check_floorplan --utilization-band 52.5 53.5 --damage $(GRADE_160_FINAL).def" \
+    "scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --macro-lead 0.2 0.3 $(GRADE_160_FINAL).def" \
+    "scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --macro-lead 0.2 0.3 --damage $(GRADE_160_FINAL).def" \
+    "scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --corner fast $(GRADE_160_FINAL).def" \
+    "scripts/clock_tree_report --damage $(GRADE_160_FINAL).def"
+SIGNOFF_CONFIGS = signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml signoff/muon_refit_160.toml
 SIGNOFF_LOGS = build/signoff_logs
 
-# Run the whole sign-off of release 1.1 and of the ECO side by side, then the project's own checks
-# on both final layouts, each checker also on a damaged copy that it must fail; every check runs,
-# and the target fails if any of them failed. SIGNOFF_OPTIONS passes options such as --record or
-# -j to both sign-off runs, so give each about half of the cores.
+# Build the 160 MHz grade's final layout in a make of its own, which keeps its folders apart
+.PHONY: grade_160 grade_160_views
+grade_160:
+	$(MAKE) --no-print-directory GRADE=160 final
+
+# Run the whole sign-off of release 1.1, the ECO and the 160 MHz grade side by side, then the
+# project's own checks on the three final layouts, each checker also on a damaged copy that it must
+# fail; every check runs, and the target fails if any of them failed. SIGNOFF_OPTIONS passes options
+# such as --record or -j to the three sign-off runs, so give each about a third of the cores.
 SIGNOFF_OPTIONS ?=
-signoff: $(FINAL).odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied views
+signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied grade_160 views
+	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, it signs off every grade"; exit 1; fi
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; runs=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -162,31 +188,37 @@ signoff: $(FINAL).odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/
 	    wait $${run%%:*} || failed="$$failed    signoff run $$config\n"; \
 	    echo "signoff: $$config ended with: $$(tail -1 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log)"; \
 	done; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_160_OWN_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $$check || failed="$$failed    $$check\n"; \
 	done; \
 	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
-	echo "signoff: both sign-off runs and the project's own checks on both layouts passed"
+	echo "signoff: the three sign-off runs and the project's own checks on the three layouts passed"
 
 # Hand-off views of a final layout: release 1.1's by default, and the ECO's with ECO_VIEWS
 .PHONY: views handoff release_views release_handoff
 .PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256 $(VIEW_WORK_DIR)/constraints_%.sha256
 VIEW_FILES = flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
 VIEW_MODES = func shift mbist
-MODEL_CONSTRAINTS = $(CONSTRAINTS:constraints/%=$(VIEW_WORK_DIR)/constraints/%)
+MODEL_CONSTRAINTS = $(CONSTRAINTS:%=$(VIEW_WORK_DIR)/%)
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_VIEWS = FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_WORK_DIR=$(ECO_DIR)/views_work SIGNOFF_RUN=build/signoff/$(TOP)_$(ECO)
+GRADE_160_VIEWS = GRADE=160 SIGNOFF_RUN=build/signoff/$(TOP)_160
 
-# Build both sets, and compare the ECO's abstract with release 1.1's, which the chip keeps
-views: release_views
+# Build the three sets, and compare the abstracts of the ECO and the 160 MHz grade with release 1.1's,
+# which the chip keeps
+views: release_views grade_160
 	$(MAKE) --no-print-directory release_views $(ECO_VIEWS)
+	$(MAKE) --no-print-directory release_views $(GRADE_160_VIEWS)
 	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
 
 handoff: views
 	$(MAKE) --no-print-directory release_handoff
 	$(MAKE) --no-print-directory release_handoff $(ECO_VIEWS)
+	$(MAKE) --no-print-directory release_handoff $(GRADE_160_VIEWS)
 
 release_views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
@@ -206,7 +238,7 @@ $(VIEW_WORK_DIR)/constraints_%.sha256: FORCE | $(FINAL).odb
 
 # Copy the constraints for the timing models without set_driving_cell. A timing model counts an
 # input's driving cell into every arc from that input, and the cell named is the slow library's.
-$(VIEW_WORK_DIR)/constraints/%.sdc: constraints/%.sdc
+$(VIEW_WORK_DIR)/%.sdc: %.sdc
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 	@if grep -n set_driving_cell $@; then echo "views: $@ still sets a driving cell"; rm $@; exit 1; fi
