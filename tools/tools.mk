@@ -53,7 +53,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(VIEW_W
 # Hand-off views: one timing model a corner, each in a session with that corner's libraries alone
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEW_WORK_DIR)/timing_model_%.sha256
 	@echo "views: flow/timing_model.tcl at $*, log in $(VIEW_WORK_DIR)/timing_model_$*.log"
-	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK_DIR)/constraints/func.sdc THREADS=$(THREADS) \
+	STAGE_INPUT=$(FINAL).odb VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK_DIR)/$(MODE_SDC_FOLDER)/func.sdc THREADS=$(THREADS) \
 	    $(LAYPNR) -exit flow/timing_model.tcl > $(VIEW_WORK_DIR)/timing_model_$*.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/timing_model_$*.log; exit 1; }
 	@grep "^views:" $(VIEW_WORK_DIR)/timing_model_$*.log
 
