@@ -43,9 +43,14 @@ read_def $def_file
 set block [ord::get_db_block]
 puts "clock_tree_report: $def_file read at the $corner corner"
 
-# Read the functional constraints with the trees taken as built
+# Read the functional constraints with the trees taken as built, the release's own by default
+set sdc_file constraints/func.sdc
+if {[info exists env(CLOCK_TREE_SDC)]} {
+    set sdc_file $env(CLOCK_TREE_SDC)
+}
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_file
+puts "clock_tree_report: constraints read from $sdc_file"
 set_propagated_clock [all_clocks]
 
 # Stop on a layout whose clock nets have no wires, since its latencies would be guesses
@@ -118,6 +123,40 @@ if {[llength $unread] > 0} {
 if {[info exists env(CLOCK_TREE_SLOW_LEAF)]} {
     replace_cell [get_cells $env(CLOCK_TREE_SLOW_LEAF)] sg13g2_dlygate4sd3_1
     puts "clock_tree_report: damaged, $env(CLOCK_TREE_SLOW_LEAF) made a sg13g2_dlygate4sd3_1"
+}
+
+# Move a macro's A_BIST_CLK to another leaf of the clock at its A_CLK, for the macro damaged run
+if {[info exists env(CLOCK_TREE_SPLIT_MACRO)]} {
+    set split_name $env(CLOCK_TREE_SPLIT_MACRO)
+    set split_inst [$block findInst $split_name]
+    if {$split_inst eq "NULL" || ![[$split_inst getMaster] isBlock]} {
+        error "clock_tree_report: FAIL, no macro $split_name to damage"
+    }
+    set split_clock_net [[$split_inst findITerm A_CLK] getNet]
+    set split_bist_net [[$split_inst findITerm A_BIST_CLK] getNet]
+    set split_clocks [get_property [get_pins -of_objects [get_cells $split_name] -filter "lib_pin_name == A_CLK"] clocks]
+    if {[llength $split_clocks] != 1} {
+        error "clock_tree_report: FAIL, the A_CLK of $split_name has [llength $split_clocks] clocks, not one"
+    }
+    set leaf_names {}
+    foreach pin [all_registers -clock [lindex $split_clocks 0] -edge_triggered -clock_pins] {
+        dict set leaf_names [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set leaf_names [lsort [dict keys $leaf_names]]
+    set split_leaf {}
+    foreach leaf_name $leaf_names {
+        if {$leaf_name ne [$split_clock_net getName] && $leaf_name ne [$split_bist_net getName]} {
+            set split_leaf $leaf_name
+            break
+        }
+    }
+    if {$split_leaf eq {}} {
+        error "clock_tree_report: FAIL, no other leaf of [get_name [lindex $split_clocks 0]] to move the A_BIST_CLK of $split_name to"
+    }
+    set bist_pin [get_pins -of_objects [get_cells $split_name] -filter "lib_pin_name == A_BIST_CLK"]
+    disconnect_pin [get_nets [$split_bist_net getName]] $bist_pin
+    connect_pin [get_nets $split_leaf] $bist_pin
+    puts "clock_tree_report: damaged, the A_BIST_CLK of $split_name moved from [$split_bist_net getName] to $split_leaf"
 }
 report_worst_slack -max -digits 3
 
@@ -242,6 +281,142 @@ foreach clock [all_clocks] {
     }
 }
 
+# List each macro: the nets and arrivals of its two clock pins, and the registers that its read
+# data reaches through combinational cells. The lead is their mean arrival less that of A_CLK.
+set lead_limits {}
+if {[info exists env(CLOCK_TREE_MACRO_LEAD)]} {
+    set lead_limits $env(CLOCK_TREE_MACRO_LEAD)
+}
+set register_cells {}
+foreach cell [all_registers -edge_triggered] {
+    dict set register_cells [get_full_name $cell] 1
+}
+set macro_lines {}
+set macro_notes {}
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_names [$inst getName]
+    }
+}
+if {$lead_limits ne {} && [llength $macro_names] == 0} {
+    lappend failures "no macro found to judge"
+}
+foreach macro_name [lsort $macro_names] {
+    set inst [$block findInst $macro_name]
+    set cell [get_cells $macro_name]
+    set problems {}
+
+    # Compare the nets of the two clock pins
+    set pin_nets {}
+    foreach terminal {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $terminal]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            dict set pin_nets $terminal none
+        } else {
+            dict set pin_nets $terminal [[$iterm getNet] getName]
+        }
+    }
+    set clock_net [dict get $pin_nets A_CLK]
+    set bist_net [dict get $pin_nets A_BIST_CLK]
+    set shared [expr {$clock_net ne "none" && $clock_net eq $bist_net ? "yes" : "no"}]
+    if {$shared eq "no" && $lead_limits ne {}} {
+        lappend problems "A_CLK on $clock_net and A_BIST_CLK on $bist_net, not one net"
+    }
+
+    # Measure both clock pins against the clock at A_CLK
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+    set bist_pin [get_pins -of_objects $cell -filter "lib_pin_name == A_BIST_CLK"]
+    set macro_clocks [get_property $clock_pin clocks]
+    set clock_latency {}
+    set bist_latency {}
+    if {[llength $macro_clocks] == 1} {
+        set macro_clock [get_name [lindex $macro_clocks 0]]
+        set clock_latency [rising_edge_latency $clock_pin $macro_clock]
+        set bist_latency [rising_edge_latency $bist_pin $macro_clock]
+    } else {
+        set macro_clock -
+        lappend problems "[llength $macro_clocks] clocks at A_CLK, not one"
+    }
+    if {$clock_latency eq {} && [llength $macro_clocks] == 1} {
+        lappend problems "no arrival of $macro_clock at A_CLK"
+    }
+
+    # Find the registers whose D pins the read data reaches, and their clock arrival
+    set read_pins [get_pins -of_objects $cell -filter "lib_pin_name =~ A_DOUT*"]
+    set read_registers {}
+    set other_ends 0
+    foreach end_pin [get_fanout -from $read_pins -endpoints_only -flat] {
+        set end_cell [get_cells -quiet -of_objects $end_pin]
+        if {$end_cell ne {} && [dict exists $register_cells [get_full_name $end_cell]] && [get_property $end_pin lib_pin_name] eq "D"} {
+            dict set read_registers [get_full_name $end_cell] $end_cell
+        } else {
+            incr other_ends
+        }
+    }
+    set register_latencies {}
+    set unclocked 0
+    dict for {register_name register_cell} $read_registers {
+        set latency {}
+        if {$macro_clock ne "-"} {
+            set register_clock_pin [get_pins -of_objects $register_cell -filter "is_register_clock == 1"]
+            set latency [rising_edge_latency $register_clock_pin $macro_clock]
+        }
+        if {$latency eq {}} {
+            incr unclocked
+        } else {
+            lappend register_latencies $latency
+        }
+    }
+    if {[llength $register_latencies] == 0} {
+        lappend problems "no register clocked by $macro_clock found at the read data"
+    }
+    if {$other_ends > 0} {
+        lappend macro_notes "$macro_name: $other_ends read data endpoints are not registers"
+    }
+    if {$unclocked > 0} {
+        lappend macro_notes "$macro_name: $unclocked read data registers have no arrival of $macro_clock"
+    }
+    if {[dict size $read_registers] != [llength $read_pins]} {
+        lappend macro_notes "$macro_name: [dict size $read_registers] read data registers for [llength $read_pins] A_DOUT pins"
+    }
+
+    # Compute the lead and judge it when limits are given
+    set mean {}
+    set lead {}
+    if {[llength $register_latencies] > 0} {
+        set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+        if {$clock_latency ne {}} {
+            set lead [expr {$mean - $clock_latency}]
+        }
+    }
+    if {$lead ne {}} {
+        lassign $lead_limits lead_least lead_greatest
+        if {$lead_limits ne {} && ($lead < $lead_least || $lead > $lead_greatest)} {
+            lappend problems [format "lead %.3f ns outside %s to %s ns" $lead $lead_least $lead_greatest]
+        }
+    }
+    set numbers {}
+    foreach value [list $clock_latency $bist_latency $mean $lead] {
+        if {$value eq {}} {
+            lappend numbers -
+        } else {
+            lappend numbers [format %.3f $value]
+        }
+    }
+    lappend macro_lines [format "%-28s %-8s %6s %9s %10s %5d %9s %7s  %s %s" $macro_name $macro_clock $shared \
+        [lindex $numbers 0] [lindex $numbers 1] [llength $register_latencies] [lindex $numbers 2] [lindex $numbers 3] $clock_net $bist_net]
+    if {$lead_limits ne {}} {
+        foreach problem $problems {
+            lappend failures "macro $macro_name: $problem"
+        }
+    } else {
+        foreach problem $problems {
+            lappend macro_notes "$macro_name: $problem"
+        }
+    }
+}
+
 # Write the table and fail on any miss
 set header [format "%-9s %6s %6s %9s %9s %7s %7s %6s %9s  %s" clock regs macros earliest insertion skew mean ports port_off "farthest port register"]
 set report [open $report_file w]
@@ -250,6 +425,22 @@ puts $report $header
 foreach line $lines {
     puts $report $line
 }
+set macro_header [format "%-28s %-8s %6s %9s %10s %5s %9s %7s  %s" macro clock shared A_CLK A_BIST_CLK regs regs_mean lead "A_CLK net, A_BIST_CLK net"]
+if {$lead_limits ne {}} {
+    set macro_title "Macros at the $corner corner, judged on one clock net and a lead of [lindex $lead_limits 0] to [lindex $lead_limits 1] ns"
+} else {
+    set macro_title "Macros at the $corner corner, listed without judgement"
+}
+append macro_title ": late arrivals in ns at each clock pin and the mean of the registers at the read data, lead = regs_mean - A_CLK"
+puts $report ""
+puts $report $macro_title
+puts $report $macro_header
+foreach line $macro_lines {
+    puts $report $line
+}
+foreach note $macro_notes {
+    puts $report "NOTE $note"
+}
 foreach failure $failures {
     puts $report "FAIL $failure"
 }
@@ -257,6 +448,14 @@ close $report
 puts $header
 foreach line $lines {
     puts $line
+}
+puts $macro_title
+puts $macro_header
+foreach line $macro_lines {
+    puts $line
+}
+foreach note $macro_notes {
+    puts "clock_tree_report: note, $note"
 }
 foreach failure $failures {
     puts "clock_tree_report: FAIL $failure"
@@ -268,4 +467,7 @@ if {$judged} {
     puts "clock_tree_report: all clocks within limits, table in $report_file"
 } else {
     puts "clock_tree_report: measured at the $corner corner without the slow corner's limits, table in $report_file"
+}
+if {$lead_limits ne {}} {
+    puts "clock_tree_report: every macro on one clock net with a lead of [lindex $lead_limits 0] to [lindex $lead_limits 1] ns"
 }
