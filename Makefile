@@ -38,6 +38,7 @@ SYNTH_SDC = constraints/func.sdc
 MODE_SDC_FOLDER = constraints
 VIEWS_DIR = build/views
 VIEW_WORK_DIR = build/views_work
+PIN_SOURCE =
 else ifeq ($(GRADE),160)
 SYNTH_DIR = $(GRADE_160_DIR)/synth
 FLOW_DIR = $(GRADE_160_DIR)/flow
@@ -48,6 +49,7 @@ SYNTH_SDC = grade_160/constraints/func.sdc
 MODE_SDC_FOLDER = grade_160/constraints
 VIEWS_DIR = $(GRADE_160_DIR)/views
 VIEW_WORK_DIR = $(GRADE_160_DIR)/views_work
+PIN_SOURCE = $(BASE_FLOW_DIR)/2_floorplan.def
 else
 $(error GRADE must be 143 or 160, not $(GRADE))
 endif
@@ -86,13 +88,20 @@ routed_image: $(FLOW_DIR)/6_final.odb
 # Stages and their inputs beside the database of the stage before
 FLOW_FILES = flow/settings.tcl flow/views.tcl flow/design.tcl flow/geometry.tcl $(CONSTRAINTS)
 STAGE_INPUT_2_floorplan = $(SYNTH_DIR)/$(TOP).v
+STAGE_PREREQUISITES_2_floorplan = $(PIN_SOURCE)
 STAGE_SCRIPT_2_floorplan = flow/floorplan.tcl
-STAGE_FILES_2_floorplan = flow/scan.tcl flow/scan_swap.tcl flow/power_grid.tcl
+STAGE_FILES_2_floorplan = flow/scan.tcl flow/scan_swap.tcl flow/power_grid.tcl $(PIN_SOURCE)
 STAGE_INPUT_3_global = $(FLOW_DIR)/2_floorplan.odb
 STAGE_SCRIPT_3_global = flow/global_place.tcl
 STAGE_INPUT_3_place = $(FLOW_DIR)/3_global.odb
 STAGE_SCRIPT_3_place = flow/place.tcl
 STAGE_FILES_3_place = flow/scan.tcl flow/scan_stitch.tcl
+
+# The 160 MHz grade takes its pins from release 1.1's floorplan
+ifeq ($(GRADE),160)
+$(PIN_SOURCE): FORCE
+	$(MAKE) --no-print-directory GRADE=143 floorplan
+endif
 
 # Hash each step's inputs; the hash file changes only when their content does, so a step reruns
 # on a change of content and not of a file's date
@@ -105,7 +114,7 @@ endef
 $(SYNTH_DIR)/synth.sha256: FORCE | $(SOURCES_APPLIED)
 	$(call hash_files,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS))
 
-$(FLOW_DIR)/%.sha256: FORCE | $$(STAGE_INPUT_$$*)
+$(FLOW_DIR)/%.sha256: FORCE | $$(STAGE_INPUT_$$*) $$(STAGE_PREREQUISITES_$$*)
 	$(call hash_files,$(STAGE_INPUT_$*) $(STAGE_SCRIPT_$*) $(STAGE_FILES_$*) $(FLOW_FILES))
 
 # Stages after placement
@@ -125,7 +134,24 @@ STAGE_FILES_5_route = $(ROUTE_FILES)
 STAGE_INPUT_5_eco = $(FLOW_DIR)/5_route.odb
 STAGE_SCRIPT_5_eco = flow/eco.tcl
 STAGE_FILES_5_eco = $(ROUTE_FILES)
+STAGE_INPUT_5_clocks = $(FLOW_DIR)/5_eco.odb
+STAGE_SCRIPT_5_clocks = flow/macro_clock_eco.tcl
+STAGE_FILES_5_clocks = $(ROUTE_FILES) $(FLOW_DIR)/5_eco_clock_tree.rpt
+STAGE_PREREQUISITES_5_clocks = $(FLOW_DIR)/5_eco_clock_tree.rpt
+# The 160 MHz grade sizes its macro clock cells on the routed wires before the finish, from the
+# leads that the project's clock tree report measures on the routed database
+ifeq ($(GRADE),160)
+.PHONY: macro_clocks
+macro_clocks: $(FLOW_DIR)/5_clocks.odb
+export MACRO_CLOCK_REPORT = $(FLOW_DIR)/5_eco_clock_tree.rpt
+$(FLOW_DIR)/5_eco_clock_tree.rpt: $(FLOW_DIR)/5_eco.odb scripts/clock_tree_report scripts/clock_tree_report.tcl
+	scripts/clock_tree_report --sdc $(MODE_SDC_FOLDER)/func.sdc $(FLOW_DIR)/5_eco.def $@.new > $(FLOW_DIR)/5_eco_clock_tree.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/5_eco_clock_tree.log; exit 1; }
+	mv $@.new $@
+STAGE_INPUT_6_final = $(FLOW_DIR)/5_clocks.odb
+else
 STAGE_INPUT_6_final = $(FLOW_DIR)/5_eco.odb
+endif
 STAGE_SCRIPT_6_final = flow/finish.tcl
 STAGE_FILES_6_final = $(ROUTE_FILES) scripts/merge_gds.py
 

@@ -139,8 +139,44 @@ set_io_pin_constraint -pin_names [port_names $patterns] -region left:[expr {$cor
 foreach {patterns span} $north_pins {
     set_io_pin_constraint -pin_names [port_names $patterns] -region top:[expr {$core_margin_x + [lindex $span 0]}]-[expr {$core_margin_x + [lindex $span 1]}]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-puts "floorplan: [llength [$block getBTerms]] pins placed"
+if {![info exists pin_source]} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+    puts "floorplan: [llength [$block getBTerms]] pins placed"
+} else {
+    # Copy every signal pin's shape and place from the floorplan whose abstract the grade keeps
+    set channel [open $pin_source]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins_section]} {
+        error "floorplan: $pin_source has no PINS section"
+    }
+    set copied 0
+    foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $pins_section] {
+        if {[string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+            $entry -> name layer_name x1 y1 x2 y2 x y]} {
+            error "floorplan: cannot read the pin entry in $pin_source: $entry"
+        }
+        set bterm [$block findBTerm [string map {\\ {}} $name]]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $name of $pin_source is not a port of the design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    set signal_ports [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+    if {$copied != $signal_ports} {
+        error "floorplan: $copied pins copied from $pin_source for $signal_ports signal ports"
+    }
+    puts "floorplan: $copied pins copied from $pin_source"
+}
 
 # Build the first power grid
 source $flow/power_grid.tcl

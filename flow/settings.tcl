@@ -80,6 +80,12 @@ set channel_mouths {
 }
 set channel_mouth_density 30
 
+# Floorplan: the 160 MHz grade keeps release 1.1's abstract, so it takes every signal pin from
+# release 1.1's floorplan rather than placing its own
+if {$grade == 160} {
+    set pin_source build/flow/2_floorplan.def
+}
+
 # Floorplan: pin layers and the north edge's pin order, west to east
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2

@@ -43,6 +43,7 @@ if {$grade == 160} {
     set macro_clock_cell sg13g2_buf_4
     set macro_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8}
     set macro_clock_lead {0.22 0.28}
+    set macro_clock_routed_lead {0.21 0.29}
     set macro_clock_padding_cells {sg13g2_buf_4 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 }
 
