@@ -232,14 +232,15 @@ ECO_VIEWS = FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_WORK_DIR=$(ECO_DI
 GRADE_160_VIEWS = GRADE=160 SIGNOFF_RUN=build/signoff/$(TOP)_160
 
 # Build the three sets, and compare the abstracts of the ECO and the 160 MHz grade with release 1.1's,
-# which the chip keeps
+# which the chip keeps. The grade's pins carry antenna figures of its own wiring, so those are listed
+# apart and every other statement must be equal.
 views: release_views grade_160
 	$(MAKE) --no-print-directory release_views $(ECO_VIEWS)
 	$(MAKE) --no-print-directory release_views $(GRADE_160_VIEWS)
 	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef --antenna-apart $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef --antenna-apart --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
 
 handoff: views
 	$(MAKE) --no-print-directory release_handoff
