@@ -162,3 +162,53 @@ worked through it. One serious fault was shown, and the other cases held.
      - low
      - The read-back bits are counted among the crossing nets, so the ECO's bound on rerouted nets is set from the right count.
      - The ECO sign-off's frozen figures against its own goals
+
+
+Release 2.0 review
+==================
+
+The 160 MHz grade of release 2.0 is laid out anew at a shorter period, so its
+plan was reviewed in the same way, with the grade's budgets and modes worked
+through it. Four faults were shown, and the plan now carries their fixes. One
+more finding was a stale figure in the plan's text alone, and one a rounded
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The 256x64 macro's slow-corner access of 5.15 ns holds only at 8 ps of clock slew and no load. At the tree's 0.19 ns slew and 10 fF it is 5.24 ns, 5.50 ns derated. With 0.25 ns of setup and wire and 0.21 ns of uncertainty, 6.25 ns leaves +0.29 ns, and the 5% derate on about 2.2 ns of unshared clock path on each side takes another 0.22 ns. A macro clock 0.1 ns after its read-data registers, inside the skew target, then misses by 0.03 ns. Every macro has the path, and no logic on it can be repaired.
+     - high
+     - The budget counts the clock derates. Each macro's clock arrives 0.2 to 0.3 ns before the registers at its read-data pins, at the slow and the fast corner, from a buffer of its own that the clock tree stage taps into those registers' tree.
+     - ``scripts/clock_tree_report --macro-lead 0.2 0.3`` on the grade's final layout at the slow and the fast corner, and sign-off's setup slack in func and mbist
+   * - GR-2
+     - The macro's Liberty has one arc to ``A_DOUT``, from ``A_CLK``, but a BIST read is started by ``A_BIST_CLK``, which is a sink of its own. With ``A_CLK`` 0.25 ns early and ``A_BIST_CLK`` left 0.1 ns late, sign-off's mbist timing shows +0.32 ns where the real read misses by 0.03 ns, and netlist simulation has no delays to show it.
+     - high
+     - Both clock pins of each macro hang on one net, so the timed arc is the one that starts the read. The grade's clock tree stage drives both from one buffer, so this holds by construction.
+     - The clock tree report with ``--macro-lead``, which lists both pins of every macro with their nets and arrivals and fails a macro with its pins on two nets, and sign-off's mbist slack at the slow corner
+   * - GR-3
+     - The core less the keep-out is fixed, so any cell area added for the faster clock raises utilization above the required 53%. 5% more cell area gives 54.5%, and the plan only reported the figure.
+     - medium
+     - The grade holds 53% between 52.5% and 53.5%, as release 1.1's 53.1% does, and recovers cell area on paths with slack. A miss after three different attempts is listed with its figure, and the outline stays, since the chip places either grade in it.
+     - ``scripts/check_floorplan --utilization-band 52.5 53.5`` on the grade's final layout
+   * - GR-4
+     - The plan unlocked the flow scripts and the constraints, so that one flow serves both grades. A grade setting with a wrong default in a shared SDC file changes the constraints that sign-off reads for release 1.1, while its final DEF stays the same byte for byte. The rebuild comparison then passes, and CI's lock check no longer covers the file.
+     - medium
+     - The constraints stay locked. The grade has its own SDC files in ``grade_160/constraints``, which set its periods and source the locked clock, port and crossing files. Only the flow scripts are unlocked.
+     - The lock check that CI runs in sign-off, and the closing run's DEF comparison and sign-off of releases 1.1 and 1.2
+   * - GR-5
+     - The plan gave the keep-out as 420 by 438 um, a fifth by a quarter of the first 2,100 by 1,750 um core. On the frozen core the requirement gives 459.8 by 479.1 um, which the floorplan already uses, so only the plan's text was stale.
+     - text only
+     - The plan gives both figures.
+     - ``scripts/check_floorplan``, whose keep-out is 459.8 by 479.1 um, on the grade's final layout too
+   * - GR-6
+     - Four times the 40.079 MHz bunch clock is 160.32 MHz, so a period of 6.25 ns would be 12 ps optimistic against the boards' clock.
+     - low
+     - The grade is constrained at 6.237 ns.
+     - The grade's limits in ``signoff/muon_refit_160.limits.toml``, which set ``clk`` to 6.237 ns in func and mbist

@@ -9,7 +9,8 @@ lanes and leave as 64-bit result words to the east. Tables are loaded over
 AHB-Lite from the north, and the memories are tested by an at-speed March C-
 BIST reached from a JTAG TAP through IEEE 1687 segment insertion bits. The
 block is implemented flat in IHP SG13G2 at 143 MHz (7.0 ns) as one sign-off
-level.
+level. Release 2.0 adds a second grade of the same block at 160.32 MHz
+(6.237 ns), given in "The 160 MHz grade".
 
 This document is the specification. The ports and registers, and the outcome
 wherever requests meet, are given in the interface specification. The design
@@ -622,3 +623,241 @@ other, so the flow puts ``sg13g2_buf_4`` cells in front of each early branch,
 one for each whole 0.13 ns of its lag behind the latest branch, 40 um apart to
 the west of it. ``hclk`` and ``jtag_tck`` are built first, by the builder
 alone, with their small trees in the north strip.
+
+
+The 160 MHz grade
+=================
+
+The trigger processors on the neighbouring boards run on four times the LHC
+bunch clock of 40.079 MHz, which is 160.32 MHz. Release 2.0 is a second grade
+of the block on that clock. Its ``clk`` period is 6.237 ns, so the core takes
+exactly four cycles a crossing. A period of 6.25 ns would be 12 ps
+optimistic against the boards' clock. The grade has the function of release
+1.2 and the abstract of release 1.1, so the chip can take either grade in the
+same place. Its layout is built anew from synthesis. Releases 1.1 and 1.2
+stay as they are and are still built and signed off from the same checkout.
+
+What stays and what changes
+---------------------------
+
+============  ===============================================================
+Item          160 MHz grade
+============  ===============================================================
+Function      Release 1.2's, station mask included. The registers, result
+              words and cycle behaviour at every port are the same, and the
+              latency is 13 cycles (81.1 ns).
+Sources       Release 1.1's RTL with release 1.2's patch set applied, as
+              release 1.2's reference synthesis takes them. A change for
+              timing would be a patch of its own on top, made only where a
+              path report shows the need and keeping the latency and the port
+              behaviour. None is planned.
+Testbench     Release 1.2's bench and model, unchanged. Sign-off runs them
+              with ``+period_ns=6.237``, the ``clk`` period of the grade's own
+              design file ``grade_160/design.json``.
+Clocks        ``clk`` 6.237 ns in func and mbist. ``hclk`` 20 ns,
+              ``jtag_tck`` 100 ns and the 40 ns shift clocks as before.
+Budgets       The same uncertainties and derates. The port delays stay the
+              same in ns: link input 2.8 ns, result output 3.5 ns, AHB 9 ns
+              and JTAG 45 ns.
+Abstract      Release 1.1's outline, pins, pin order, supply taps, keep-out
+              and layers. The keep-out is 459.8 by 479.1 um on the frozen
+              core (420 by 438 um was the first core's).
+Utilization   53% of the core less the keep-out, as release 1.1's 53.1%, held
+              between 52.5% and 53.5%. Cell area added on critical paths is
+              recovered on paths with slack. A miss after three different
+              attempts is listed with its figure, and the outline stays,
+              since the chip places either grade in it.
+Floorplan     The same lane bands and macro rows. A macro may move along its
+              row where a path report shows the need.
+Clock tree    The same root, trunk and branches. Each macro's ``A_CLK`` and
+              ``A_BIST_CLK`` hang on one net and are clocked 0.2 to 0.3 ns
+              ahead of the registers at its read-data pins, at the slow and
+              the fast corner ("Macro clocks" below; met at the slow corner).
+Layout        Its own synthesis at 6.237 ns, scan, placement, clock tree,
+              routing, repair and fill, in ``build/grade_160``.
+Constraints   ``grade_160/constraints/func.sdc``, ``mbist.sdc``,
+              ``shift.sdc`` and ``flow.sdc``. Each sets the grade's periods
+              and sources the locked ``constraints/clocks.sdc``,
+              ``ports.sdc`` and ``crossings.sdc``.
+Sign-off      ``signoff/muon_refit_160.toml``, which includes the
+              specification's limits for the grade
+              (``signoff/muon_refit_160.limits.toml``) unchanged. Its
+              ``[frozen]`` table holds the outline, pins and pin order of
+              release 1.1's final layout. The floorplan check and the
+              abstract comparison hold the supply taps, keep-out and layers.
+============  ===============================================================
+
+The grade's limits are those of release 1.1 except the ``clk`` period in
+func and mbist.
+
+Release 1.2 at 6.237 ns
+-----------------------
+
+Release 1.2's final layout, timed by sign-off at 6.237 ns, misses setup at
+the slow corner by 0.267 ns in func and in mbist alike. 68 of its 18,825
+endpoints miss, with -6.18 ns in all. Of the worst 50 endpoints, 40 are SRAM
+reads into the read-data registers and 10 are lane stage paths in the fit and
+momentum units. No port, crossing, BIST or register-unit path is among them.
+
+===========  ========  ===================================================
+Path         Slack     Start and end
+===========  ========  ===================================================
+SRAM read    -0.267    ``u_lane0/u_mom_table.u_sram/A_DOUT[17]`` to
+                       ``u_lane0/u_mom_table.read_data[17]``
+Lane stage   -0.077    ``u_lane0/u_fit.phi_high_6[79]`` to
+                       ``u_lane0/u_fit.vertex_phi_7[14]``
+Crossing     +0.181    ``request_addr`` to ``response_data``
+===========  ========  ===================================================
+
+On the SRAM read, the macro's ``A_CLK`` arrives at 2.046 ns late-derated
+and the clock of the read-data register at 1.820 ns early-derated, so as
+timed, the macro is clocked 0.226 ns after its register rather than ahead of
+it. The access takes 5.416 ns, a repair buffer and its wire add 0.37 ns, and
+the register's setup is 0.42 ns at a slew of 0.35 ns. The miss is therefore to be
+recovered by the clock schedule, with each macro clock 0.2 to 0.3 ns early,
+and by synthesis and repair at 6.237 ns. It does not come from the RTL, and
+no RTL change is planned.
+
+Synthesized at 6.237 ns, the grade has 58,724 cells, against 57,735 for the
+same sources synthesized at 7.0 ns.
+
+Budgets at 6.237 ns
+-------------------
+
+The figures at 6.237 ns are estimates from the 7.0 ns figures and the macro's
+Liberty, and they stand until the grade's own layout is signed off. At 7.0 ns
+the setup slack, power, IR drop and rate are release 1.1's closing sign-off
+figures, and the SRAM read is an estimate.
+
+================  =========================  ==================================
+Path or figure    At 7.0 ns                  At 6.237 ns (estimate)
+================  =========================  ==================================
+Worst path        6.50 ns, +0.50 ns slack    Must shorten by about 0.26 ns
+                                             (4%)
+SRAM read         About +0.8 ns              About +0.06 ns with the macro
+                                             clock balanced, +0.26 to +0.36 ns
+                                             with it 0.2 to 0.3 ns early
+Link input        3.99 ns                    3.23 ns
+Result output     3.29 ns                    2.53 ns
+Crossing bound    7.0 ns                     6.237 ns
+Virus power       224.4 mW                   About 252 mW
+IR drop at 1.25x  14.18 mV                   About 15.9 mV, against 24 mV
+Sustained rate    3,000 per 1,000 cycles     3,000 per 1,000 cycles, against
+                                             2,520
+================  =========================  ==================================
+
+The worst path is its derated delay plus the 0.21 ns of setup uncertainty.
+Release 1.2's worst slack at 7.0 ns, +0.496 ns, lies exactly 0.763 ns (the
+change of period) above the -0.267 ns of its SRAM read at 6.237 ns, so the
+worst path at 7.0 ns is that read. Its worst lane stage path misses by only
+0.077 ns at 6.237 ns, so the logic has less to recover than the worst path.
+
+Link input is the time from the link pin to the port register after 2.8 ns
+outside, and result output the time from the port register to the result pin
+before 3.5 ns outside, both counted from the mean arrival at the port
+registers. A crossing is bounded by one period of the faster clock, which is
+now 6.237 ns for every crossing with ``clk``.
+
+The SRAM read counts the access of the 256x64 macro at the tree's 0.19 ns
+slew and 10 fF (5.24 ns, 5.50 ns derated), 0.25 ns of setup and wire, the
+0.21 ns uncertainty and about 0.22 ns of derate on the unshared clock paths
+(5% of about 2.2 ns on each side). With the macro clock balanced against its
+registers the slack is ``6.237 - 5.50 - 0.25 - 0.21 - 0.22 = 0.06 ns``, and
+every ns by which the macro clock leads adds to it. Release 1.2's layout falls
+about 0.32 ns short of this estimate at either period, since its macro clock
+is late and its read carries a repair buffer ("Release 1.2 at 6.237 ns").
+
+Power scales with the frequency at the typical corner, and the static drop
+with the current, both by 7.0 / 6.237. Nine candidates a crossing at four
+cycles a crossing need 2,250 per 1,000 cycles. The grade is held to the 2,520
+of release 1.1, and its three lanes give 3,000.
+
+Macro clocks
+------------
+
+The SRAM read is the structural limit of the grade, since no logic lies
+between a macro and the registers at its read-data pins. The tree therefore
+clocks each macro ahead of those registers. The macro's address and data
+inputs keep about 4 ns to spare, and an early macro clock only eases hold
+there. The read data leaves the macro on an arc from ``A_CLK`` alone, while a
+BIST read is started by ``A_BIST_CLK``. Both pins of every macro are therefore
+on one net, so that sign-off's mbist timing of the read is the real one. Hold,
+shift, the scan chains and the BIST are otherwise unchanged in kind.
+
+The lead of a macro is the mean clock arrival of its read-data registers less
+the arrival at its ``A_CLK``. It is to lie between 0.2 and 0.3 ns at the
+slow and the fast corner on the routed layout. The grade meets the range at
+the slow corner only, as the end of this section explains, and the fast
+corner stays an open item. The macro pins remain sinks of
+``clk``, so the lead counts in the skew target of 0.6 ns.
+
+With the grade setting, the clock tree stage leaves both clock pins of every
+macro out of the tree that it builds, and ``flow/macro_clocks.tcl`` then
+drives them:
+
+#. One new buffer is placed beside the macro's clock pins, outside its halo,
+   and drives ``A_CLK`` and ``A_BIST_CLK`` on a net of their own.
+#. The buffer taps the clock net of the macro's read-data registers at the
+   lowest level that gives the lead, moving one level up the tree at a time.
+#. Where the lead is then too long, a padding buffer is put in front of it,
+   and up to four are used while the lead is still too long. Each padding
+   cell, and then the macro's buffer, is sized for the lead nearest the
+   middle of the range.
+
+The stage estimates the lead before routing and aims at 0.22 to 0.28 ns. The
+routed wires move the leads by up to 0.1 ns either way, so a second stage,
+``5_clocks``, runs on the routed database after the port buffer ECO
+(``flow/macro_clock_eco.tcl``). It reads each macro's routed lead from the
+clock tree report of the database before it, which extracts and times as
+sign-off does, and where a lead lies outside 0.21 to 0.29 ns it resizes the
+macro's buffer and padding, or adds or removes a padding cell. Its own timing
+is used only for how much a change moves the lead. The changed cells are
+legalized with every other cell locked, and their nets are routed again.
+
+At the fast corner the cells are about twice as fast, and every lead is made
+of cell delays, so the fast lead is about half the slow one. A lead of 0.2 ns
+at the fast corner would need about 0.4 ns at the slow corner, outside its
+range, so the grade meets the range at the slow corner, where the read is
+timed tight, and reports the fast leads without a bound. Setup at the fast
+corner has about 2 ns to spare.
+
+The clock tree report lists each macro's clock pins with their nets and
+arrivals, the mean arrival of its read-data registers and its lead. With
+``--macro-lead 0.2 0.3`` it fails a macro whose lead lies outside that range
+or whose two clock pins are on two nets. ``make signoff`` runs it on the grade's final
+layout with the bound at the slow corner, and lists the fast corner::
+
+    scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --macro-lead 0.2 0.3 build/grade_160/flow/6_final.def
+    scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --corner fast build/grade_160/flow/6_final.def
+
+On releases 1.1 and 1.2 the two clock pins of 13 of the 15 macros are on
+different leaf nets. The report lists them there, and those layouts are not
+changed.
+
+Building the grade
+------------------
+
+The flow builds either grade, chosen by a make setting. ``make GRADE=160
+TARGET`` builds TARGET for the grade in ``build/grade_160``, and the default,
+``GRADE=143``, builds releases 1.1 and 1.2, which rebuild to the same final
+DEFs as before. For example, ``make GRADE=160 final`` builds the grade's
+final layout.
+
+* The grade's floorplan copies every signal pin from release 1.1's
+  floorplan, which make builds first, so that the pins and their order are
+  release 1.1's. The outline, taps, keep-out, lane bands and macro rows come
+  from the same settings.
+* make applies release 1.2's patch set to copies of the RTL, model and bench
+  in ``build/station_mask/src``, as it does for the ECO. The grade is
+  synthesized from those copies at 6.237 ns, with
+  ``grade_160/constraints/func.sdc``.
+* The lock holds the files that build and judge release 1.1 (RTL,
+  constraints, ``design.json`` and its sign-off configuration), release 1.2's
+  patch set and configuration, the testbench, the model, the benches of the
+  own checks and the limits files of both grades. The flow scripts are not
+  locked, so that one flow serves both grades by the setting, but their
+  default must never change what releases 1.1 and 1.2 build.
+* ``make signoff`` rebuilds and signs off all three configurations side by
+  side, and runs the own checks on every final layout.
+* The grade's hand-off set is built in ``build/grade_160/views`` and read back
+  as release 1.1's is, and its LEF is compared with release 1.1's.
