@@ -10,7 +10,8 @@ south-east corner is left empty for the chip's process and temperature monitor.
 Every figure below comes from the layout of release 1.1 (commit
 ``eee0f73``), which its whole sign-off run rebuilt from a clean checkout and
 signed off (run record "Closing sign-off"), except in "Release 1.2: station
-mask", which gives the figures of the ECO's layout. Each table names the
+mask", which gives the figures of the ECO's layout, and in "Release 2.0: the
+160 MHz grade", which gives those of the grade's layout. Each table names the
 part of the run or the script that it is taken from. The function, the ports
 and the registers are defined in the design plan and the interface
 specification.
@@ -545,6 +546,157 @@ Cell area, macros and fill aside        1,216,426 um2                1,218,781 u
 The supply taps carry the same currents to within 1%, so the chip's grid
 budget of "IR drop" holds for release 1.2 too. The ECO is signed off: its
 sign-off run ended ``SIGNOFF PASS`` (run record "Station mask ECO").
+
+
+Release 2.0: the 160 MHz grade
+==============================
+
+Release 2.0 is a second grade of the block for a ``clk`` of 160.32 MHz, four
+times the 40.079 MHz bunch clock, so that the core runs exactly four cycles a
+crossing. It has the function of release 1.2 and the abstract of release 1.1,
+so the chip can place either grade in the same outline. Its layout is built
+anew from synthesis at the shorter period. The figures below come from the
+grade's final layout (DEF SHA-256 ``c34049761d902142...``), and the timing
+figures are those of the grade's layout at the time of writing.
+
+What changes
+------------
+
+The ``clk`` period is 6.237 ns in func and mbist. The latency stays 13
+cycles, which is now 81.1 ns. Shift mode keeps its 40 ns clocks, and
+``hclk`` and ``jtag_tck`` keep their periods of 20 ns and 100 ns.
+
+The constraints give ``rst_n``, ``scan_en`` and ``scan_mode`` 40% of the
+``clk`` period as their input budget, so these three inputs have 2.495 ns
+in func and mbist instead of 2.8 ns. The core reset is bounded by a maximum
+delay of 6.237 ns. Every other budget of "Clocks and port budgets" stays as
+it is.
+
+The clock trees are built anew on the grade's layout, the ``clk`` tree with
+the same root, trunk and branches as release 1.1's. Their insertion delays
+and mean arrivals at the port registers therefore differ from release 1.1's
+at each corner:
+
+============  ======  =========  ==========  =======  ==============  ==============
+Clock         Corner  Earliest   Insertion   Skew     Mean at port    Farthest port
+                      sink (ns)  delay (ns)  (ns)     registers (ns)  register from
+                                                                      the mean (ns)
+============  ======  =========  ==========  =======  ==============  ==============
+``clk``       slow    1.559      2.085       0.526    1.845           0.156
+``clk``       typ     1.046      1.413       0.367    1.235           0.115
+``clk``       fast    0.756      1.039       0.283    0.886           0.113
+``hclk``      slow    0.964      1.052       0.088    1.033           0.069
+``hclk``      typ     0.646      0.687       0.042    0.681           0.035
+``hclk``      fast    0.469      0.486       0.018    0.478           0.009
+``jtag_tck``  slow    1.336      1.417       0.081    1.378           0.042
+``jtag_tck``  typ     0.921      0.974       0.053    0.946           0.028
+``jtag_tck``  fast    0.680      0.721       0.041    0.698           0.023
+============  ======  =========  ==========  =======  ==============  ==============
+
+Every column of this table, the mean included, comes from
+``scripts/clock_tree_report`` on the grade's final DEF with the grade's func
+constraints (``--sdc grade_160/constraints/func.sdc``), and with ``--corner
+typ`` and ``--corner fast`` for those corners. The figures are late latencies
+with the late derate of 1.05, on the wires as extracted and without a scale
+on their capacitance. The mean in release 1.1's table comes instead from the
+sign-off clock check, which takes each latency midway between early and late
+and scales the capacitance. The block's constraints count the port budgets
+from that check's mean, for the grade as for release 1.1. Give each clock
+pin of the grade the mean arrival of this table as its insertion delay at
+each corner, as "Clocks and port budgets" describes. On ``clk`` the mean
+moves by 0.959 ns between the slow and the fast corner.
+
+The ``clk`` skew of 0.526 ns at the slow corner includes the clock pins of
+the 15 macros. Each macro's ``A_CLK`` and ``A_BIST_CLK`` share a net of their
+own and are clocked on purpose 0.23 to 0.29 ns ahead of the registers at the
+macro's read-data pins, because the SRAM read has no logic that repair could
+shorten. The earliest ``clk`` sink is one of these pins. At the fast corner
+the leads are 0.09 to 0.17 ns, below the 0.2 ns that the design plan asks for
+there. Every lead is made of cell delays, and these roughly halve at the fast
+corner. Setup at the fast corner has about 2 ns to spare, so the read does
+not need the full lead there.
+
+The scan chains, as the grade's placement stitches them, hold 8,392 flops,
+12 more than release 1.1's. Chain 22 holds 350 flops instead of 338, and the
+other chains keep the lengths of "Scan chains". The BIST run of "Memory
+BIST" takes the same number of ``clk`` cycles, so the wait of 2,600 cycles
+is about 16.2 us.
+
+Use the grade's hand-off set, which ``make views`` builds in
+``build/grade_160/views/`` as it builds release 1.1's ("Timing models and
+hand-off files"). Release 1.1's and 1.2's models and constraints are made
+for a ``clk`` of 7.0 ns and for another tree, so they do not fit the grade.
+
+====================================  ==============================================
+File in ``build/grade_160/views/``    Content
+====================================  ==============================================
+``muon_refit_slow.lib``,              Timing models of the func mode at the slow,
+``muon_refit_typ.lib``,               typical and fast corners, from the grade's
+``muon_refit_fast.lib``               layout and its func constraints
+``muon_refit_func.sdc``,              Each mode's constraints on the grade's trees,
+``muon_refit_mbist.sdc``,             written from the grade's mode files in
+``muon_refit_shift.sdc``              ``grade_160/constraints/``
+``muon_refit.lef``                    The abstract, compared with release 1.1's
+``muon_refit.v``, ``muon_refit.gds``  The grade's final netlist and layout
+``muon_refit_slow.spef``,             The grade's extracted parasitics
+``muon_refit_typ.spef``,
+``muon_refit_fast.spef``
+``muon_refit_ir.txt``                 The IR report of the grade's sign-off run,
+                                      added by ``make handoff``
+====================================  ==============================================
+
+The models leave out the same exceptions as release 1.1's, and their clock
+arcs carry the grade's latencies.
+
+What stays
+----------
+
+The outline, pins, pin order, supply taps, keep-out and layers of the
+abstract are release 1.1's. The grade's floorplan copies the shape and place
+of every signal pin from release 1.1's floorplan and uses the same outline,
+keep-out, supply taps and layers. Sign-off holds the grade's
+outline, pins and pin order to release 1.1's final layout, and the floorplan
+check holds its keep-out, taps and layers. ``make views`` compares the
+grade's LEF with release 1.1's statement by statement. "Outline", "Pins",
+"Keep-out" and "Layers" and the tap positions of "Supply taps" therefore
+hold for the grade.
+
+The function is release 1.2's, with ``STATION_MASK`` ("Release 1.2: station
+mask"). The registers, the result words and the cycle behaviour at every
+port are the same, and so are the resets, the modes, the TAP with its
+``IDCODE`` and the BIST registers. The budgets of the links, the results,
+AHB-Lite and JTAG stay the same in ns, and ``hclk`` and ``jtag_tck`` keep
+their periods.
+
+The grade's figures beside release 1.2's:
+
+=======================================  ===========================  ===========================
+Figure                                   Release 1.2                  160 MHz grade
+=======================================  ===========================  ===========================
+``clk`` period in func and mbist         7.0 ns                       6.237 ns
+Setup, worst at the slow corner          +0.496 ns (func)             +0.309 ns (func and mbist)
+Hold, worst at the fast corner           +0.060 ns (shift)            +0.069 ns (shift),
+                                                                      +0.097 ns (func)
+``clk`` insertion delay and skew, slow   2.131 ns, 0.281 ns           2.085 ns, 0.526 ns
+Port registers about their mean, slow    98 ps                        156 ps
+=======================================  ===========================  ===========================
+
+The setup and hold figures are sign-off's, and the clock figures are the
+clock tree report's. The grade's sign-off lists the bench's ``mask_resets``
+run at 6.237 ns as open, on the bench and on both netlists. That run lets
+``rst_n`` fall up to 6.6 ns before a ``clk`` edge, which is more than the
+period, so the simulator stops it. The other runs of the bench pass at
+6.237 ns.
+
+The grade's IR drop is measured by its sign-off run. The design plan
+estimates its virus power at about 252 mW (typical corner), 7.0 / 6.237
+times release 1.1's, and the tap currents and drops grow by the same factor.
+At 1.25 times the virus power this is an estimate of about 262 mA per rail,
+with 15.9 mV of drop on VDD and 11.0 mV on VSS inside the block. It leaves
+the chip's grid about 8.1 mV (VDD) and 13.0 mV (VSS) of the 24 mV budget,
+about 31 mOhm (VDD) and 49 mOhm (VSS) in common between the pads and the
+five taps of a rail.
+
 
 What was not checked
 ====================
