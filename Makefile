@@ -38,6 +38,7 @@ SYNTH_SDC = constraints/func.sdc
 MODE_SDC_FOLDER = constraints
 VIEWS_DIR = build/views
 VIEW_WORK_DIR = build/views_work
+IMAGE_SUFFIX =
 PIN_SOURCE =
 else ifeq ($(GRADE),160)
 SYNTH_DIR = $(GRADE_160_DIR)/synth
@@ -49,6 +50,7 @@ SYNTH_SDC = grade_160/constraints/func.sdc
 MODE_SDC_FOLDER = grade_160/constraints
 VIEWS_DIR = $(GRADE_160_DIR)/views
 VIEW_WORK_DIR = $(GRADE_160_DIR)/views_work
+IMAGE_SUFFIX = _160
 PIN_SOURCE = $(BASE_FLOW_DIR)/2_floorplan.def
 else
 $(error GRADE must be 143 or 160, not $(GRADE))
@@ -74,14 +76,14 @@ check_flow: $(FLOW_DIR)/3_place.checked $(FLOW_DIR)/3_place.damage_checked $(FLO
 # Draw the placement for the documents
 layout_image: $(FLOW_DIR)/3_place.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_place.def LAYOUT_IMAGE=doc/images/placed.png THREADS=$(THREADS) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/3_place.def LAYOUT_IMAGE=doc/images/placed$(IMAGE_SUFFIX).png THREADS=$(THREADS) \
 	    timeout 600 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 	@grep "^layout picture" $(FLOW_DIR)/layout_image.log
 
 # Draw the routed layout for the README, smaller than the placement
 routed_image: $(FLOW_DIR)/6_final.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=doc/images/routed.png LAYOUT_RESOLUTION=6 LAYOUT_ROUTED=1 THREADS=$(THREADS) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=doc/images/routed$(IMAGE_SUFFIX).png LAYOUT_RESOLUTION=6 LAYOUT_ROUTED=1 THREADS=$(THREADS) \
 	    timeout 900 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1 || { tail -20 $(FLOW_DIR)/routed_image.log; exit 1; }
 	@grep "^layout picture" $(FLOW_DIR)/routed_image.log
 
