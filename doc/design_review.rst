@@ -186,7 +186,7 @@ period.
      - The 256x64 macro's slow-corner access of 5.15 ns holds only at 8 ps of clock slew and no load. At the tree's 0.19 ns slew and 10 fF it is 5.24 ns, 5.50 ns derated. With 0.25 ns of setup and wire and 0.21 ns of uncertainty, 6.25 ns leaves +0.29 ns, and the 5% derate on about 2.2 ns of unshared clock path on each side takes another 0.22 ns. A macro clock 0.1 ns after its read-data registers, inside the skew target, then misses by 0.03 ns. Every macro has the path, and no logic on it can be repaired.
      - high
      - The budget counts the clock derates. Each macro's clock arrives 0.2 to 0.3 ns before the registers at its read-data pins, at the slow and the fast corner, from a buffer of its own that the clock tree stage taps into those registers' tree.
-     - ``scripts/clock_tree_report --macro-lead 0.2 0.3`` on the grade's final layout at the slow and the fast corner, and sign-off's setup slack in func and mbist
+     - ``scripts/clock_tree_report --macro-lead 0.2 0.3`` on the grade's final layout at the slow corner (0.228 to 0.288 ns in the closing run of ``1427b7f``), the same report at the fast corner without a bound (0.088 to 0.167 ns, below the range: open), and sign-off's setup slack in func and mbist (+0.309 ns)
    * - GR-2
      - The macro's Liberty has one arc to ``A_DOUT``, from ``A_CLK``, but a BIST read is started by ``A_BIST_CLK``, which is a sink of its own. With ``A_CLK`` 0.25 ns early and ``A_BIST_CLK`` left 0.1 ns late, sign-off's mbist timing shows +0.32 ns where the real read misses by 0.03 ns, and netlist simulation has no delays to show it.
      - high

@@ -122,7 +122,15 @@ the three final layouts after them. ``SIGNOFF_OPTIONS`` passes options such
 as ``--record -j 5`` to every run, so give each run about a third of the
 cores. The logs of the three runs are in ``build/signoff_logs/``. The
 target runs every check even when one fails, lists those that failed, and
-fails if any did. Run ``make signoff`` without ``GRADE``, since it covers
+fails if any did.
+
+Memory, not cores, limits the three runs side by side. In the closing run of
+release 2.0, with ``-j 5`` each on a machine of 47 GB, the three runs' DRC
+jobs and their own processes took all of it while the DRC of the extra rules
+ran, and the kernel stopped the ECO's run (its sign-off process held
+8.8 GB). That run was then made alone in the same checkout. On such a
+machine, give each run fewer jobs or run the configurations one after
+another with ``signoff run``; no smaller ``-j`` has been tried side by side. Run ``make signoff`` without ``GRADE``, since it covers
 every grade and refuses ``GRADE=160``.
 
 While you work, run a part of the sign-off with ``--only`` and a folder of

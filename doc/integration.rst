@@ -556,8 +556,8 @@ times the 40.079 MHz bunch clock, so that the core runs exactly four cycles a
 crossing. It has the function of release 1.2 and the abstract of release 1.1,
 so the chip can place either grade in the same outline. Its layout is built
 anew from synthesis at the shorter period. The figures below come from the
-grade's final layout (DEF SHA-256 ``c34049761d902142...``), and the timing
-figures are those of the grade's layout at the time of writing.
+grade's final layout (DEF SHA-256 ``c34049761d902142...``) in the closing
+run of commit ``1427b7f``.
 
 What changes
 ------------
@@ -657,7 +657,11 @@ of every signal pin from release 1.1's floorplan and uses the same outline,
 keep-out, supply taps and layers. Sign-off holds the grade's
 outline, pins and pin order to release 1.1's final layout, and the floorplan
 check holds its keep-out, taps and layers. ``make views`` compares the
-grade's LEF with release 1.1's statement by statement. "Outline", "Pins",
+grade's LEF with release 1.1's statement by statement, apart from the
+pins' antenna figures: those follow the wiring of each pin inside the block,
+which the grade lays out anew, so 609 of the 683 pins with figures differ
+there. Take the antenna figures of the grade's own LEF for the chip's
+antenna check. "Outline", "Pins",
 "Keep-out" and "Layers" and the tap positions of "Supply taps" therefore
 hold for the grade.
 
@@ -688,14 +692,15 @@ run at 6.237 ns as open, on the bench and on both netlists. That run lets
 period, so the simulator stops it. The other runs of the bench pass at
 6.237 ns.
 
-The grade's IR drop is measured by its sign-off run. The design plan
-estimates its virus power at about 252 mW (typical corner), 7.0 / 6.237
-times release 1.1's, and the tap currents and drops grow by the same factor.
-At 1.25 times the virus power this is an estimate of about 262 mA per rail,
-with 15.9 mV of drop on VDD and 11.0 mV on VSS inside the block. It leaves
-the chip's grid about 8.1 mV (VDD) and 13.0 mV (VSS) of the 24 mV budget,
-about 31 mOhm (VDD) and 49 mOhm (VSS) in common between the pads and the
-five taps of a rail.
+The grade's sign-off run (closing run of ``1427b7f``) draws 206.6 mA a
+rail at the virus power, against release 1.1's 187.0 mA, since power grows
+with the clock. Its worst static drop is 12.05 mV on VDD and 8.83 mV on VSS,
+and 15.06 mV and 11.04 mV at 1.25 times the virus power, inside the block.
+At 1.25 times the power a rail's five taps carry 258 mA, which leaves the
+chip's grid 8.9 mV (VDD) and 13.0 mV (VSS) of the 24 mV budget, about
+35 mOhm (VDD) and 50 mOhm (VSS) in common between the pads and the taps.
+The tap currents of each rail lie between 37.6 and 46.2 mA at the virus
+power, the south taps carrying the most, as in release 1.1.
 
 
 What was not checked
