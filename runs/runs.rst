@@ -256,3 +256,66 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,218,781
      - station_mask_eco
+   * - ``0fd8024`` (release 1.2's layout), timed at 6.237 ns
+     - sign-off's timing only, with the 160 MHz grade's mode files
+     - -0.267 (sign-off's)
+     - -6.182 (sign-off's)
+     - met (sign-off's)
+     - not rerouted
+     - not run
+     - 1,218,781
+     - baseline_160
+   * - 160 MHz grade, first layout, before ``0b1894f``
+     - GDS, sign-off's timing
+     - +0.028 (sign-off's +0.216)
+     - 0.000
+     - +0.111
+     - 0 gcell edges
+     - 0
+     - 1,222,218
+     - grade_160
+   * - ``ec0c1f9``, 160 MHz grade
+     - GDS and a sign-off run, stopped in the DRC's extra rules; frozen pins and the bench's ``mask_resets`` had failed
+     - +0.033 (sign-off's +0.274)
+     - 0.000
+     - +0.111
+     - 0 gcell edges
+     - 0, and no marker in sign-off's main DRC rules; the extra rules were stopped
+     - 1,224,749
+     - grade_160
+   * - ``59ab1e5``, 160 MHz grade
+     - GDS, sign-off's timing and frozen checks
+     - +0.074 (sign-off's +0.309)
+     - 0.000
+     - +0.069
+     - 0 gcell edges
+     - 0
+     - 1,222,525
+     - grade_160
+   * - ``1427b7f`` (release 2.0), clean checkout, the 160 MHz grade's configuration
+     - GDS and a whole sign-off, ``SIGNOFF OPEN`` on the bench's ``mask_resets`` run
+     - +0.074 (sign-off's +0.309)
+     - 0.000
+     - +0.069
+     - 0 gcell edges
+     - 0, and no marker in sign-off's DRC
+     - 1,222,525
+     - grade_160
+   * - ``1427b7f`` (release 2.0), the same run, release 1.1's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - grade_160
+   * - ``1427b7f`` (release 2.0), the same checkout, the ECO's configuration
+     - a whole sign-off, stopped for memory in the closing run and made again alone, ``SIGNOFF PASS``
+     - +0.377
+     - 0.000
+     - +0.103
+     - not rerouted as a whole (292 nets rerouted)
+     - 0, and no marker in sign-off's DRC
+     - 1,218,781
+     - grade_160

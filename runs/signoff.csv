@@ -16,6 +16,23 @@ muon_refit,setup_slack_ns,0.496449
 muon_refit,synth_cells,57262
 muon_refit,timed_endpoints,59794
 muon_refit,wire_length_um,5.9696e+06
+muon_refit_160,bench_candidates_per_kcycle,3000
+muon_refit_160,bench_latency_cycles,13
+muon_refit_160,bench_workload_end_ns,63506
+muon_refit_160,bench_workload_start_ns,13602
+muon_refit_160,cell_area_um2,1.22252e+06
+muon_refit_160,core_area_um2,4.40632e+06
+muon_refit_160,die_area_um2,4.49756e+06
+muon_refit_160,excepted_endpoints,3774
+muon_refit_160,exceptions,16
+muon_refit_160,hold_slack_ns,0.069083
+muon_refit_160,max_delays_ns,46.237
+muon_refit_160,period_ns,6.237
+muon_refit_160,power_mw,247.915
+muon_refit_160,setup_slack_ns,0.309068
+muon_refit_160,synth_cells,58709
+muon_refit_160,timed_endpoints,59866
+muon_refit_160,wire_length_um,5.98065e+06
 muon_refit_station_mask,bench_candidates_per_kcycle,3000
 muon_refit_station_mask,bench_latency_cycles,13
 muon_refit_station_mask,bench_workload_end_ns,70130
