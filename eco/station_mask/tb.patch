@@ -798,7 +798,7 @@ index c75b8ac..54ea50a 100644
 +
 +      // A clear of the mask at the fall of rst_n would move the fit-table address of a read already enabled
 +      for (int point = 0; point < 3; point++) begin
-+        before_edge_ns = point == 0 ? 0.4 : point == 1 ? 2.0 : 6.6;
++        before_edge_ns = point == 0 ? 0.4 : point == 1 ? 2.0 : clk_period - 0.4;
 +        progress($sformatf("mask resets: core reset in mid-traffic falling %0.1f ns before an edge of clk, masks set",
 +                           before_edge_ns));
 +        @(posedge clk);
