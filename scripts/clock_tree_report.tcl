@@ -202,6 +202,10 @@ foreach inst [$block getInsts] {
     }
 }
 set sink_pins {}
+set macro_pin_names {}
+foreach pin $macro_clock_pins {
+    dict set macro_pin_names [get_full_name $pin] 1
+}
 foreach pin [concat [all_registers -edge_triggered -clock_pins] $macro_clock_pins] {
     dict set sink_pins [get_full_name $pin] 1
 }
@@ -227,9 +231,13 @@ foreach clock [all_clocks] {
         }
     }
 
-    # Collect the latencies of the register and macro clock pins
+    # Collect the latencies of the register and macro clock pins. The macros' A_CLK pins are
+    # edge-triggered in their Liberty, so they are taken out of the registers and kept with the macros.
     set registers {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[dict exists $macro_pin_names [get_full_name $pin]]} {
+            continue
+        }
         set latency [rising_edge_latency $pin $clock_name]
         if {$latency ne {}} {
             dict set registers [get_full_name $pin] $latency
@@ -252,6 +260,8 @@ foreach clock [all_clocks] {
     set insertion [tcl::mathfunc::max {*}$latencies]
     set earliest [tcl::mathfunc::min {*}$latencies]
     set skew [expr {$insertion - $earliest}]
+    set register_latencies [dict values $registers]
+    set register_skew [expr {[tcl::mathfunc::max {*}$register_latencies] - [tcl::mathfunc::min {*}$register_latencies]}]
     set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
 
     # Find the port register farthest from the mean
@@ -268,8 +278,8 @@ foreach clock [all_clocks] {
         }
     }
 
-    lappend lines [format "%-9s %6d %6d %9.3f %9.3f %7.3f %7.3f %6d %9.3f  %s" $clock_name [dict size $registers] [dict size $macro_pins] \
-        $earliest $insertion $skew $mean $port_registers $port_worst $port_worst_pin]
+    lappend lines [format "%-9s %6d %6d %9.3f %9.3f %7.3f %8.3f %7.3f %6d %9.3f  %s" $clock_name [dict size $registers] [dict size $macro_pins] \
+        $earliest $insertion $skew $register_skew $mean $port_registers $port_worst $port_worst_pin]
     if {$judged && $insertion > $insertion_limit} {
         lappend failures [format "%s: insertion delay %.3f ns over %.1f ns" $clock_name $insertion $insertion_limit]
     }
@@ -418,9 +428,10 @@ foreach macro_name [lsort $macro_names] {
 }
 
 # Write the table and fail on any miss
-set header [format "%-9s %6s %6s %9s %9s %7s %7s %6s %9s  %s" clock regs macros earliest insertion skew mean ports port_off "farthest port register"]
+set header [format "%-9s %6s %6s %9s %9s %7s %8s %7s %6s %9s  %s" clock regs macros earliest insertion skew reg_skew mean ports port_off "farthest port register"]
 set report [open $report_file w]
-puts $report "Clock trees of $def_file at the $corner corner: late latencies of the rising source edge in ns, the SDC's late derate included"
+puts $report "Clock trees of $def_file at the $corner corner: late latencies of the rising source edge in ns, the SDC's late derate included;"
+puts $report "skew is taken over registers and macro clock pins and judged, reg_skew over the registers alone and listed"
 puts $report $header
 foreach line $lines {
     puts $report $line
