@@ -187,8 +187,10 @@ GRADE_160_OWN_CHECKS = \
     "scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --macro-lead 0.2 0.3 $(GRADE_160_FINAL).def" \
     "scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --macro-lead 0.2 0.3 --damage $(GRADE_160_FINAL).def" \
     "scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --corner fast $(GRADE_160_FINAL).def" \
-    "scripts/clock_tree_report --damage $(GRADE_160_FINAL).def"
-SIGNOFF_CONFIGS = signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml signoff/muon_refit_160.toml
+    "scripts/clock_tree_report --damage $(GRADE_160_FINAL).def" \
+    "scripts/address_hold --out $(GRADE_160_CHECKS)/address_hold $(GRADE_160_FINAL).v" \
+    "scripts/address_hold --damage --out $(GRADE_160_CHECKS)/address_hold_damage $(GRADE_160_FINAL).v"
+SIGNOFF_CONFIGS = signoff/muon_refit_160.toml signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
 SIGNOFF_LOGS = build/signoff_logs
 
 # Build the 160 MHz grade's final layout in a make of its own, which keeps its folders apart
@@ -196,32 +198,58 @@ SIGNOFF_LOGS = build/signoff_logs
 grade_160:
 	$(MAKE) --no-print-directory GRADE=160 final
 
-# Run the whole sign-off of release 1.1, the ECO and the 160 MHz grade side by side, then the
-# project's own checks on the three final layouts, each checker also on a damaged copy that it must
-# fail; every check runs, and the target fails if any of them failed. SIGNOFF_OPTIONS passes options
-# such as --record or -j to the three sign-off runs, so give each about a third of the cores.
+# Run the whole sign-off of the 160 MHz grade, release 1.1 and the ECO, then the configurations in
+# SIGNOFF_RELEASE again at the release bars, at most SIGNOFF_SLOTS runs side by side, and the project's
+# own checks on the three final layouts alongside, each checker also on a damaged copy that it must
+# fail. A release run starts once its configuration's recorded run has passed, since it compares the
+# figures with the record, and writes to a folder of its own. Every check runs, and the target fails
+# if any of them failed. SIGNOFF_OPTIONS passes options such as --record or -j to the sign-off runs
+# (the release runs take them without --record). Each run's driver holds up to 9 GB and each of its
+# jobs up to 6 GB: on a 48 GB machine give two slots -j 6 each.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_RELEASE ?=
+SIGNOFF_QUEUE = $(SIGNOFF_CONFIGS:%=%:run) $(SIGNOFF_RELEASE:%=%:release)
 signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied grade_160 views
 	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, it signs off every grade"; exit 1; fi
-	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=""; runs=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    log=$(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
-	    echo "signoff: running signoff run $$config $(SIGNOFF_OPTIONS), log in $$log"; \
-	    signoff run $$config $(SIGNOFF_OPTIONS) > $$log 2>&1 & \
-	    runs="$$runs $$!:$$config"; \
-	done; \
-	for run in $$runs; do \
-	    config=$${run#*:}; \
-	    wait $${run%%:*} || failed="$$failed    signoff run $$config\n"; \
-	    echo "signoff: $$config ended with: $$(tail -1 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log)"; \
-	done; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_160_OWN_CHECKS); do \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@( for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_160_OWN_CHECKS); do \
 	    echo "signoff: running $$check"; \
-	    $$check || failed="$$failed    $$check\n"; \
+	    $$check || echo "    $$check" >> $(SIGNOFF_LOGS)/own_checks.failed; \
+	done > $(SIGNOFF_LOGS)/own_checks.log 2>&1; touch $(SIGNOFF_LOGS)/own_checks.done ) & \
+	echo "signoff: running the project's own checks, log in $(SIGNOFF_LOGS)/own_checks.log"; \
+	started=0; \
+	for entry in $(SIGNOFF_QUEUE); do \
+	    config=$${entry%:*}; kind=$${entry##*:}; name=$$(basename $$config .toml); \
+	    while [ $$((started - $$(ls $(SIGNOFF_LOGS) | grep -c '\.status$$'))) -ge $(SIGNOFF_SLOTS) ]; do sleep 10; done; \
+	    if [ $$kind = release ]; then \
+	        while [ ! -f $(SIGNOFF_LOGS)/$$name.status ]; do sleep 10; done; \
+	        if [ "$$(cat $(SIGNOFF_LOGS)/$$name.status)" != 0 ]; then \
+	            echo "signoff: $$config failed, so its release run is not started"; continue; \
+	        fi; \
+	        name=$${name}_release; options="--release $(filter-out --record,$(SIGNOFF_OPTIONS)) --out build/signoff/$$name"; \
+	    else \
+	        options="$(SIGNOFF_OPTIONS)"; \
+	    fi; \
+	    log=$(SIGNOFF_LOGS)/$$name.log; \
+	    echo "signoff: $$(date -u +%H:%M) running signoff run $$config $$options, log in $$log"; \
+	    ( signoff run $$config $$options > $$log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$name.status ) & \
+	    started=$$((started + 1)); \
 	done; \
+	wait; \
+	failed=""; \
+	for entry in $(SIGNOFF_QUEUE); do \
+	    config=$${entry%:*}; name=$$(basename $$config .toml); \
+	    [ $${entry##*:} = release ] && name=$${name}_release; \
+	    status=$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null || echo "not run"); \
+	    echo "signoff: $$name ended with exit code $$status: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log 2>/dev/null)"; \
+	    [ "$$status" = 0 ] || failed="$$failed    signoff run $$config ($$name)\n"; \
+	done; \
+	grep -c "^signoff: running" $(SIGNOFF_LOGS)/own_checks.log | sed 's/^/signoff: own checks run: /'; \
+	[ -f $(SIGNOFF_LOGS)/own_checks.done ] || failed="$$failed    the own checks did not end\n"; \
+	[ -f $(SIGNOFF_LOGS)/own_checks.failed ] && failed="$$failed$$(cat $(SIGNOFF_LOGS)/own_checks.failed)\n"; \
 	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
-	echo "signoff: the three sign-off runs and the project's own checks on the three layouts passed"
+	echo "signoff: the sign-off runs and the project's own checks on the three layouts passed"
 
 # Hand-off views of a final layout: release 1.1's by default, and the ECO's with ECO_VIEWS
 .PHONY: views handoff release_views release_handoff

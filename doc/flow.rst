@@ -67,9 +67,10 @@ Command                    Result
 ``make handoff``           The views and the IR report of each set's last
                            sign-off run
 ``make signoff``           Everything above from a clean checkout, then the
-                           whole sign-off runs of release 1.1, the ECO and
-                           the 160 MHz grade side by side, and the
-                           project's own checks on the three final layouts
+                           whole sign-off runs of the 160 MHz grade,
+                           release 1.1 and the ECO, two side by side, and
+                           the project's own checks on the three final
+                           layouts
 ``make layout_image``      ``doc/images/placed.png``
 ``make routed_image``      ``doc/images/routed.png``
 =========================  ===================================================
@@ -117,21 +118,31 @@ clock tree of release 1.1's final layout, and goals of its own for what the
 ECO may disturb. The third is described in "The 160 MHz grade".
 
 ``make signoff`` builds every stage, the ECO, the grade and the views, then
-runs the three configurations side by side and the project's own checks on
-the three final layouts after them. ``SIGNOFF_OPTIONS`` passes options such
-as ``--record -j 5`` to every run, so give each run about a third of the
-cores. The logs of the three runs are in ``build/signoff_logs/``. The
-target runs every check even when one fails, lists those that failed, and
-fails if any did.
+runs the three configurations, the grade first, at most ``SIGNOFF_SLOTS``
+(2) of them side by side, a third starting when one ends. The project's own
+checks on the three final layouts run one after another alongside.
+``SIGNOFF_OPTIONS`` passes options such as ``--record -j 6`` to every run.
+``SIGNOFF_RELEASE`` names configurations to run again at the release bars
+(``--release``, with ``SIGNOFF_OPTIONS`` less ``--record``) once their
+recorded run has passed, in a folder of their own such as
+``build/signoff/muon_refit_160_release/``; the command refuses ``--release``
+and ``--record`` in one run, and the release bars compare the figures with
+the record. The logs are in ``build/signoff_logs/``. The target runs every
+check even when one fails, lists those that failed, and fails if any did.
+The release 2.0 closing run was::
 
-Memory, not cores, limits the three runs side by side. In the closing run of
-release 2.0, with ``-j 5`` each on a machine of 47 GB, the three runs' DRC
-jobs and their own processes took all of it while the DRC of the extra rules
-ran, and the kernel stopped the ECO's run (its sign-off process held
-8.8 GB). That run was then made alone in the same checkout. On such a
-machine, give each run fewer jobs or run the configurations one after
-another with ``signoff run``; no smaller ``-j`` has been tried side by side. Run ``make signoff`` without ``GRADE``, since it covers
-every grade and refuses ``GRADE=160``.
+    make signoff SIGNOFF_OPTIONS="--record -j 6" SIGNOFF_RELEASE=signoff/muon_refit_160.toml
+
+Memory, not cores, limits the runs side by side. Each run's own process
+holds 6.5 to 8.8 GB once its layout checks have read the design, and each of
+its jobs up to 6 GB. In the first closing run of release 2.0, three runs at
+``-j 5`` each on a machine of 47 GB took all of it (46.6 GB at the kernel's
+stop: 22.7 GB in the three runs' processes, 17.2 GB in DRC and LVS jobs,
+5.2 GB in timing jobs), and the kernel stopped the ECO's run 21 minutes in.
+Two runs at ``-j 7`` each had fitted in release 1.2's closing run. Hence two
+slots of ``-j 6``, which leave two cores and some memory for the own checks.
+Run ``make signoff`` without ``GRADE``, since it covers every grade and
+refuses ``GRADE=160``.
 
 While you work, run a part of the sign-off with ``--only`` and a folder of
 its own, because every run empties its folder first::
