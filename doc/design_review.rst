@@ -151,7 +151,7 @@ worked through it. One serious fault was shown, and the other cases held.
      - Lane 0 runs with bit 0 of ``STATION_MASK`` set, and a four-station candidate puts pattern 1110 on the fit macros' address with the read enabled for the next edge. ``rst_n`` falls 0.4 ns before that edge. A mask flop cleared asynchronously drops at once and moves address bit 0 of both fit macros inside their setup window, while the enable flops still hold the read enabled, so table contents do not survive the reset.
      - high
      - The mask flops are reset synchronously on ``rst_sram_n``, with the flops that drive the SRAM enables, so the mask clears at the second ``clk`` edge after ``rst_n`` falls.
-     - ``scripts/address_hold`` on the patched RTL and on the ECO's final netlist. It resets the core in mid-traffic with a ``STATION_MASK`` bit set and asserts that the fit-table address pins hold still from the fall of ``rst_n`` to the next ``clk`` edge while the read is enabled.
+     - ``scripts/address_hold`` on the patched RTL and on the final netlists of the ECO and of the 160 MHz grade, which has the station mask too. It resets the core in mid-traffic with a ``STATION_MASK`` bit set and asserts that the fit-table address pins hold still from the fall of ``rst_n`` to the next ``clk`` edge while the read is enabled.
    * - ER-2
      - Each lane's BIST register already has a macro mask field, ``MASK``, so "bit `s` of the mask" is ambiguous to whoever verifies from the specification
      - low
@@ -170,8 +170,9 @@ Release 2.0 review
 The 160 MHz grade of release 2.0 is laid out anew at a shorter period, so its
 plan was reviewed in the same way, with the grade's budgets and modes worked
 through it. Four faults were shown, and the plan now carries their fixes. One
-more finding was a stale figure in the plan's text alone, and one a rounded
-period.
+more finding was a stale figure in the plan's text alone. After the grade's
+first closing run, GR-1's fix was corrected and one more fault, GR-6, was
+found in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +186,8 @@ period.
    * - GR-1
      - The 256x64 macro's slow-corner access of 5.15 ns holds only at 8 ps of clock slew and no load. At the tree's 0.19 ns slew and 10 fF it is 5.24 ns, 5.50 ns derated. With 0.25 ns of setup and wire and 0.21 ns of uncertainty, 6.25 ns leaves +0.29 ns, and the 5% derate on about 2.2 ns of unshared clock path on each side takes another 0.22 ns. A macro clock 0.1 ns after its read-data registers, inside the skew target, then misses by 0.03 ns. Every macro has the path, and no logic on it can be repaired.
      - high
-     - The budget counts the clock derates. Each macro's clock arrives 0.2 to 0.3 ns before the registers at its read-data pins, at the slow and the fast corner, from a buffer of its own that the clock tree stage taps into those registers' tree.
-     - ``scripts/clock_tree_report --macro-lead 0.2 0.3`` on the grade's final layout at the slow corner (0.228 to 0.288 ns in the closing run of ``1427b7f``), the same report at the fast corner without a bound (0.088 to 0.167 ns, below the range: open), and sign-off's setup slack in func and mbist (+0.309 ns)
+     - The budget counts the clock derates. Each macro's clock arrives 0.2 to 0.3 ns before the registers at its read-data pins at the slow corner, where the read is timed, from a buffer of its own that the clock tree stage taps into those registers' tree. Corrected after the first closing run: the plan had bounded the lead at the fast corner too, but the lead is made of cell delays, which about halve there, so 0.2 ns at the fast corner would need about 0.4 ns at the slow one, outside the range that the read allows. At the fast corner the leads are listed, and the early clock bears only on the hold of the macro's outputs, which start after the access time and which sign-off's hold check judges.
+     - ``scripts/clock_tree_report --macro-lead 0.2 0.3`` on the grade's final layout at the slow corner (0.228 to 0.288 ns in the closing runs of ``1427b7f`` and of release 2.0), the same report at the fast corner, listed (0.088 to 0.167 ns), sign-off's setup slack in func and mbist at the slow corner (+0.309 ns) and its hold slack at the fast corner in func and mbist (+0.097 ns)
    * - GR-2
      - The macro's Liberty has one arc to ``A_DOUT``, from ``A_CLK``, but a BIST read is started by ``A_BIST_CLK``, which is a sink of its own. With ``A_CLK`` 0.25 ns early and ``A_BIST_CLK`` left 0.1 ns late, sign-off's mbist timing shows +0.32 ns where the real read misses by 0.03 ns, and netlist simulation has no delays to show it.
      - high
@@ -208,7 +209,12 @@ period.
      - The plan gives both figures.
      - ``scripts/check_floorplan``, whose keep-out is 459.8 by 479.1 um, on the grade's final layout too
    * - GR-6
-     - Four times the 40.079 MHz bunch clock is 160.32 MHz, so a period of 6.25 ns would be 12 ps optimistic against the boards' clock.
-     - low
-     - The grade is constrained at 6.237 ns.
-     - The grade's limits in ``signoff/muon_refit_160.limits.toml``, which set ``clk`` to 6.237 ns in func and mbist
+     - The bench's ``mask_resets`` run lets ``rst_n`` fall 0.4, 2.0 and 6.6 ns before an edge of ``clk`` by waiting the period less that time after an edge. At 6.237 ns the third wait is -0.363 ns and the simulator stops, so the grade's bench, gate-level runs, coverage and mutant check cannot be judged. The plan called the bench unchanged, and nothing checked its waits against the shorter cycle.
+     - high
+     - The third point is taken as 0.4 ns after an edge, the period less 0.4 ns before the next one, which is 6.6 ns at 7.0 ns as before and 5.837 ns at 6.237 ns. No other bench line changes: the patch set's diff against release 1.2's is that one line.
+     - The bench's ``mask_resets`` run at both periods, on the RTL and on the synthesized and final netlists, in the sign-off of release 1.2 (7.0 ns) and of the grade (6.237 ns), in the closing run of release 2.0
+
+A minor point of the same review: four times the 40.079 MHz bunch clock is
+160.32 MHz, so a period of 6.25 ns would be 12 ps optimistic against the
+boards' clock. The grade is constrained at 6.237 ns, which the grade's limits
+set for ``clk`` in func and mbist.

@@ -422,7 +422,7 @@ folder of its own::
 
     signoff run signoff/muon_refit_160.toml --only lock,design,bench --out build/signoff_bench_160
 
-``make signoff`` runs these checks on the grade's final layout after the
+``make signoff`` runs these checks on the grade's final layout alongside the
 sign-off runs::
 
     scripts/scan_shift --out build/grade_160/checks/scan_shift build/grade_160/flow/6_final.v
@@ -437,6 +437,8 @@ sign-off runs::
     scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --macro-lead 0.2 0.3 --damage build/grade_160/flow/6_final.def
     scripts/clock_tree_report --sdc grade_160/constraints/func.sdc --corner fast build/grade_160/flow/6_final.def
     scripts/clock_tree_report --damage build/grade_160/flow/6_final.def
+    scripts/address_hold --out build/grade_160/checks/address_hold build/grade_160/flow/6_final.v
+    scripts/address_hold --damage --out build/grade_160/checks/address_hold_damage build/grade_160/flow/6_final.v
 
 With ``--utilization-band 52.5 53.5`` the floorplan check holds the final
 layout's utilization within that band, instead of within three points of
@@ -445,9 +447,17 @@ lead at the slow corner lies outside that range or whose two clock pins are
 on two nets, and its damaged run moves one macro's ``A_BIST_CLK`` to another
 leaf.
 The run at the fast corner measures the trees and lists the leads without
-judging them, since every lead lies below 0.2 ns there (integration notes,
-"Release 2.0: the 160 MHz grade"). The last run slows a leaf of ``clk`` and
-must fail on its skew, as on release 1.1.
+judging them: the lead is bounded at the slow corner, where the read is
+timed, and at the fast corner the hold of the macros' outputs is sign-off's
+(plan, "Macro clocks"; review case GR-1). The last run slows a leaf of
+``clk`` and must fail on its skew, as on release 1.1. Each table gives the
+judged skew over registers and macro clock pins, and beside it
+``reg_skew``, over the registers alone, since the grade's macro clocks are
+early on purpose. ``scripts/address_hold`` (review case ER-1) runs on the
+grade's final netlist as on the ECO's, since the grade has the station mask;
+its bench runs at its own 7.0 ns period, a constant of the locked bench, and
+every reset point it tries (0.1 to 5.5 ns before an edge) also lies inside
+a cycle of 6.237 ns.
 
 Views, hand-off and CI
 ----------------------
@@ -484,9 +494,7 @@ In CI the floorplan check holds the grade's placement within three points of
 Pending rows
 ------------
 
-``signoff/pending`` holds three rows for the grade, all for the bench's
-``mask_resets`` run: on the RTL (``bench``), on the synthesized netlist and
-on the final one (``gatesim``). At 6.237 ns the run's wait of the ``clk``
-period less 6.6 ns, which lets ``rst_n`` fall 6.6 ns before an edge, is
-negative, so the simulator stops the run, and only the bench's locked patch
-set can change that offset.
+``signoff/pending`` holds no row. The grade's bench runs every run at
+6.237 ns, ``mask_resets`` included, since its third reset point became
+0.4 ns after an edge (review case GR-6); before, its wait of the ``clk``
+period less 6.6 ns was negative at 6.237 ns and five rows stood open.

@@ -651,9 +651,13 @@ Sources       Release 1.1's RTL with release 1.2's patch set applied, as
               timing would be a patch of its own on top, made only where a
               path report shows the need and keeping the latency and the port
               behaviour. None is planned.
-Testbench     Release 1.2's bench and model, unchanged. Sign-off runs them
-              with ``+period_ns=6.237``, the ``clk`` period of the grade's own
-              design file ``grade_160/design.json``.
+Testbench     Release 1.2's bench and model. Sign-off runs them with
+              ``+period_ns=6.237``, the ``clk`` period of the grade's own
+              design file ``grade_160/design.json``. Every wait inside a
+              clock cycle is taken from the period, so that it stays inside
+              a cycle at 6.237 ns and is the same as before at 7.0 ns. The
+              one line that this changed is the ``mask_resets`` run's third
+              reset point, now 0.4 ns after an edge (review case GR-6).
 Clocks        ``clk`` 6.237 ns in func and mbist. ``hclk`` 20 ns,
               ``jtag_tck`` 100 ns and the 40 ns shift clocks as before.
 Budgets       The same uncertainties and derates. The port delays stay the
@@ -671,8 +675,12 @@ Floorplan     The same lane bands and macro rows. A macro may move along its
               row where a path report shows the need.
 Clock tree    The same root, trunk and branches. Each macro's ``A_CLK`` and
               ``A_BIST_CLK`` hang on one net and are clocked 0.2 to 0.3 ns
-              ahead of the registers at its read-data pins, at the slow and
-              the fast corner ("Macro clocks" below; met at the slow corner).
+              ahead of the registers at its read-data pins at the slow
+              corner, where the read is timed. The lead is made of cell
+              delays and about halves at the fast corner, where it is
+              listed; there the early clock bears only on the hold of the
+              macro's outputs, which sign-off's hold check judges ("Macro
+              clocks" below, review case GR-1).
 Layout        Its own synthesis at 6.237 ns, scan, placement, clock tree,
               routing, repair and fill, in ``build/grade_160``.
 Constraints   ``grade_160/constraints/func.sdc``, ``mbist.sdc``,
@@ -817,9 +825,11 @@ legalized with every other cell locked, and their nets are routed again.
 At the fast corner the cells are about twice as fast, and every lead is made
 of cell delays, so the fast lead is about half the slow one. A lead of 0.2 ns
 at the fast corner would need about 0.4 ns at the slow corner, outside its
-range, so the grade meets the range at the slow corner, where the read is
-timed tight, and reports the fast leads without a bound. Setup at the fast
-corner has about 2 ns to spare.
+range. The lead is therefore bounded at the slow corner only, where the read
+is timed tight. At the fast corner the leads are listed without a bound: an
+early macro clock there bears only on the hold of the macro's outputs, which
+start after the macro's access time, and sign-off's hold check in func and
+mbist judges them. Setup at the fast corner has about 2 ns to spare.
 
 The clock tree report lists each macro's clock pins with their nets and
 arrivals, the mean arrival of its read-data registers and its lead. With

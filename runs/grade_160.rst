@@ -52,11 +52,13 @@ edge. At 6.237 ns the third wait is -0.363 ns, and the simulator stops
 ("Missed a time slot"). The offsets come from ``eco/station_mask/tb.patch``,
 which is locked, so the run cannot pass at this period until that file
 bounds the offset by the period. Coverage and the mutant check need every
-run to pass, so neither is judged for the grade. ``scripts/mask_resets_at_period``
-runs the case on a copy whose third offset is ``clk_period - 0.4`` ns
-(6.6 ns at 7.0 ns): it passed on the grade's RTL and final netlist at
-6.237 ns and failed, as it must, with the masks left set by the core reset
-(run in ``/work/main`` on the same netlist, SHA-256 ``6adc2e6ec9b28ffb``).
+run to pass, so neither is judged for the grade. A script of the time,
+``scripts/mask_resets_at_period``, ran the case on a copy whose third offset
+is ``clk_period - 0.4`` ns (6.6 ns at 7.0 ns): it passed on the grade's RTL
+and final netlist at 6.237 ns and failed, as it must, with the masks left
+set by the core reset (run in the working checkout on the same netlist,
+SHA-256 ``6adc2e6ec9b28ffb``). The bench's patch set now takes that offset
+from the period, and the script was removed (run record "Release 2.0").
 
 How the grade was closed
 ========================
@@ -167,7 +169,8 @@ The fast leads, 0.088 to 0.167 ns, lie below the 0.2 ns that the design
 plan asks for at the fast corner. The leads are made of cell delays, which
 about halve at the fast corner, so 0.2 ns there would need about 0.4 ns at
 the slow corner, outside its range. Setup at the fast corner keeps about
-2 ns. This stays an open item.
+2 ns. This stood as an open item until the plan was corrected to bound the
+lead at the slow corner only (review case GR-1, run record "Release 2.0").
 
 Releases 1.1 and 1.2
 ====================
