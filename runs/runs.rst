@@ -319,3 +319,30 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,218,781
      - grade_160
+   * - ``06d3e19`` (release 2.0), clean checkout, the 160 MHz grade's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``, and ``SIGNOFF PASS`` at the release bars
+     - +0.074 (sign-off's +0.309)
+     - 0.000
+     - +0.069
+     - 0 gcell edges
+     - 0, and no marker in sign-off's DRC
+     - 1,222,525
+     - release_2_0
+   * - ``06d3e19`` (release 2.0), the same run, release 1.1's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - release_2_0
+   * - ``06d3e19`` (release 2.0), the same run, the ECO's configuration
+     - a whole sign-off, ``SIGNOFF PASS``
+     - +0.377
+     - 0.000
+     - +0.103
+     - not rerouted as a whole (292 nets rerouted)
+     - 0, and no marker in sign-off's DRC
+     - 1,218,781
+     - release_2_0
