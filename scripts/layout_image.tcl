@@ -38,6 +38,16 @@ if {[info exists env(LAYOUT_ROUTED)]} {
     }
 }
 
+# Mark the spare cells in cyan on request, which stands out from the routed wires
+if {[info exists env(LAYOUT_MARK_SPARES)] && $env(LAYOUT_MARK_SPARES)} {
+    set spares [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] spare_*]]
+    if {$spares == 0} {
+        error "layout picture: no spare_* instance to mark in $env(LAYOUT_DEF)"
+    }
+    select -type Inst -name "spare_*" -highlight 2
+    puts "layout picture: $spares spare cells marked"
+}
+
 # Save the whole die
 lassign [shape_box [$block getDieArea]] west south east north
 set resolution [expr {[info exists env(LAYOUT_RESOLUTION)] ? $env(LAYOUT_RESOLUTION) : 3.5}]
