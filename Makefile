@@ -56,6 +56,23 @@ else
 $(error GRADE must be 143 or 160, not $(GRADE))
 endif
 
+# Spare islands: SPARES=1 with GRADE=160 builds release 2.1, the 160 MHz grade with islands of spare
+# cells in its base layers, from the grade's synthesis in a layout folder of its own
+SPARES ?= 0
+export FLOW_SPARES := $(SPARES)
+GRADE_160_SPARES_DIR = build/grade_160_spares
+ifeq ($(SPARES),1)
+ifneq ($(GRADE),160)
+$(error SPARES=1 builds on the 160 MHz grade alone, so give GRADE=160 too)
+endif
+FLOW_DIR = $(GRADE_160_SPARES_DIR)/flow
+VIEWS_DIR = $(GRADE_160_SPARES_DIR)/views
+VIEW_WORK_DIR = $(GRADE_160_SPARES_DIR)/views_work
+IMAGE_SUFFIX = _160_spares
+else ifneq ($(SPARES),0)
+$(error SPARES must be 0 or 1, not $(SPARES))
+endif
+
 include tools/tools.mk
 
 .PHONY: synth floorplan global_place place check_flow layout_image routed_image FORCE
@@ -80,10 +97,11 @@ layout_image: $(FLOW_DIR)/3_place.odb
 	    timeout 600 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 	@grep "^layout picture" $(FLOW_DIR)/layout_image.log
 
-# Draw the routed layout for the README, smaller than the placement
+# Draw the routed layout for the README, smaller than the placement, with the spare islands marked
+# in the spare islands setting
 routed_image: $(FLOW_DIR)/6_final.odb
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=doc/images/routed$(IMAGE_SUFFIX).png LAYOUT_RESOLUTION=6 LAYOUT_ROUTED=1 THREADS=$(THREADS) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final.def LAYOUT_IMAGE=doc/images/routed$(IMAGE_SUFFIX).png LAYOUT_RESOLUTION=6 LAYOUT_ROUTED=1 LAYOUT_MARK_SPARES=$(SPARES) THREADS=$(THREADS) \
 	    timeout 900 openroad -gui -exit scripts/layout_image.tcl > $(FLOW_DIR)/routed_image.log 2>&1 || { tail -20 $(FLOW_DIR)/routed_image.log; exit 1; }
 	@grep "^layout picture" $(FLOW_DIR)/routed_image.log
 
@@ -97,12 +115,12 @@ STAGE_INPUT_3_global = $(FLOW_DIR)/2_floorplan.odb
 STAGE_SCRIPT_3_global = flow/global_place.tcl
 STAGE_INPUT_3_place = $(FLOW_DIR)/3_global.odb
 STAGE_SCRIPT_3_place = flow/place.tcl
-STAGE_FILES_3_place = flow/scan.tcl flow/scan_stitch.tcl
+STAGE_FILES_3_place = flow/scan.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_sites.py
 
 # The 160 MHz grade takes its pins from release 1.1's floorplan
 ifeq ($(GRADE),160)
 $(PIN_SOURCE): FORCE
-	$(MAKE) --no-print-directory GRADE=143 floorplan
+	$(MAKE) --no-print-directory GRADE=143 SPARES=0 floorplan
 endif
 
 # Hash each step's inputs; the hash file changes only when their content does, so a step reruns
@@ -190,17 +208,29 @@ GRADE_160_OWN_CHECKS = \
     "scripts/clock_tree_report --damage $(GRADE_160_FINAL).def" \
     "scripts/address_hold --out $(GRADE_160_CHECKS)/address_hold $(GRADE_160_FINAL).v" \
     "scripts/address_hold --damage --out $(GRADE_160_CHECKS)/address_hold_damage $(GRADE_160_FINAL).v"
-SIGNOFF_CONFIGS = signoff/muon_refit_160.toml signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
+# Release 2.1's checks are the grade's, with the spare islands measured on the final layout, and each
+# damaged copy of the spare check must fail
+GRADE_160_SPARES_FINAL = $(GRADE_160_SPARES_DIR)/flow/6_final
+GRADE_160_SPARES_CHECKS = $(GRADE_160_SPARES_DIR)/checks
+GRADE_160_SPARES_OWN_CHECKS = \
+    "scripts/spare_islands --placed $(GRADE_160_SPARES_DIR)/flow/3_place.def $(GRADE_160_SPARES_FINAL).def" \
+    "scripts/spare_islands --damage --work $(GRADE_160_SPARES_CHECKS)/spare_islands_damage $(GRADE_160_SPARES_FINAL).def" \
+    $(subst $(GRADE_160_CHECKS),$(GRADE_160_SPARES_CHECKS),$(subst $(GRADE_160_FINAL),$(GRADE_160_SPARES_FINAL),$(GRADE_160_OWN_CHECKS)))
+SIGNOFF_CONFIGS = signoff/muon_refit_160_spares.toml signoff/muon_refit_160.toml signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
 SIGNOFF_LOGS = build/signoff_logs
 
 # Build the 160 MHz grade's final layout in a make of its own, which keeps its folders apart
-.PHONY: grade_160 grade_160_views
+.PHONY: grade_160 grade_160_spares grade_160_views
 grade_160:
-	$(MAKE) --no-print-directory GRADE=160 final
+	$(MAKE) --no-print-directory GRADE=160 SPARES=0 final
+
+# Build release 2.1's final layout, the grade with spare islands, in a make of its own
+grade_160_spares:
+	$(MAKE) --no-print-directory GRADE=160 SPARES=1 final
 
 # Run the whole sign-off of the 160 MHz grade, release 1.1 and the ECO, then the configurations in
 # SIGNOFF_RELEASE again at the release bars, at most SIGNOFF_SLOTS runs side by side, and the project's
-# own checks on the three final layouts alongside, each checker also on a damaged copy that it must
+# own checks on the four final layouts alongside, each checker also on a damaged copy that it must
 # fail. A release run starts once its configuration's recorded run has passed, since it compares the
 # figures with the record, and writes to a folder of its own. Every check runs, and the target fails
 # if any of them failed. SIGNOFF_OPTIONS passes options such as --record or -j to the sign-off runs
@@ -210,10 +240,10 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_RELEASE ?=
 SIGNOFF_QUEUE = $(SIGNOFF_CONFIGS:%=%:run) $(SIGNOFF_RELEASE:%=%:release)
-signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied grade_160 views
+signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied grade_160 grade_160_spares views
 	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, it signs off every grade"; exit 1; fi
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@( for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_160_OWN_CHECKS); do \
+	@( for check in $(GRADE_160_SPARES_OWN_CHECKS) $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_160_OWN_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $$check || echo "    $$check" >> $(SIGNOFF_LOGS)/own_checks.failed; \
 	done > $(SIGNOFF_LOGS)/own_checks.log 2>&1; touch $(SIGNOFF_LOGS)/own_checks.done ) & \
@@ -249,7 +279,7 @@ signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v
 	[ -f $(SIGNOFF_LOGS)/own_checks.done ] || failed="$$failed    the own checks did not end\n"; \
 	[ -f $(SIGNOFF_LOGS)/own_checks.failed ] && failed="$$failed$$(cat $(SIGNOFF_LOGS)/own_checks.failed)\n"; \
 	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off runs and the project's own checks on the three layouts passed"
+	echo "signoff: the sign-off runs and the project's own checks on the four layouts passed"
 
 # Hand-off views of a final layout: release 1.1's by default, and the ECO's with ECO_VIEWS
 .PHONY: views handoff release_views release_handoff
@@ -259,23 +289,28 @@ VIEW_MODES = func shift mbist
 MODEL_CONSTRAINTS = $(CONSTRAINTS:%=$(VIEW_WORK_DIR)/%)
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 ECO_VIEWS = FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_WORK_DIR=$(ECO_DIR)/views_work SIGNOFF_RUN=build/signoff/$(TOP)_$(ECO)
-GRADE_160_VIEWS = GRADE=160 SIGNOFF_RUN=build/signoff/$(TOP)_160
+GRADE_160_VIEWS = GRADE=160 SPARES=0 SIGNOFF_RUN=build/signoff/$(TOP)_160
+GRADE_160_SPARES_VIEWS = GRADE=160 SPARES=1 SIGNOFF_RUN=build/signoff/$(TOP)_160_spares
 
 # Build the three sets, and compare the abstracts of the ECO and the 160 MHz grade with release 1.1's,
 # which the chip keeps. The grade's pins carry antenna figures of its own wiring, so those are listed
 # apart and every other statement must be equal.
-views: release_views grade_160
+views: release_views grade_160 grade_160_spares
 	$(MAKE) --no-print-directory release_views $(ECO_VIEWS)
 	$(MAKE) --no-print-directory release_views $(GRADE_160_VIEWS)
+	$(MAKE) --no-print-directory release_views $(GRADE_160_SPARES_VIEWS)
 	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef --antenna-apart $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
 	$(PYTHON_EXE) scripts/compare_lef --antenna-apart --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef --antenna-apart $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_SPARES_DIR)/views/$(TOP).lef
+	$(PYTHON_EXE) scripts/compare_lef --antenna-apart --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_SPARES_DIR)/views/$(TOP).lef
 
 handoff: views
 	$(MAKE) --no-print-directory release_handoff
 	$(MAKE) --no-print-directory release_handoff $(ECO_VIEWS)
 	$(MAKE) --no-print-directory release_handoff $(GRADE_160_VIEWS)
+	$(MAKE) --no-print-directory release_handoff $(GRADE_160_SPARES_VIEWS)
 
 release_views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \

@@ -46,6 +46,11 @@ estimate_parasitics -placement
 repair_design
 puts "place: design repaired"
 
+# Add the spare islands at fixed sites, before legalization moves the cells round them
+if {$spare_islands} {
+    source $flow/spares.tcl
+}
+
 # Legalize, repair setup on the legal placement and legalize again; the repair keeps the logic and
 # its pin order as synthesis built them, since rebuilt cones held the equivalence check up for hours
 detailed_placement

@@ -127,6 +127,27 @@ set scan_flop_from sg13g2_dfrbpq_1
 set scan_chain_limit 400
 set scan_strip_height [expr {8 * $row_height}]
 
+# Spares: islands of spare cells for metal-only fixes, in the spare islands setting of the 160 MHz
+# grade alone. Islands stand on lines along the channels and the north strip, two lines where a
+# channel is taller than the line band, and in the gaps that the lines leave out of reach. Sites are
+# searched on a raster of 10 um for a reach of 240 um round the macros, a raster step inside the
+# 250 um that the layout is held to. Islands are named by their cell of a 50 um grid, and a north
+# strip island takes the clock of most registers within 150 um.
+set spare_islands 0
+if {[info exists env(FLOW_SPARES)] && $env(FLOW_SPARES) == 1} {
+    if {$grade != 160} {
+        error "settings: spare islands are built on the 160 MHz grade alone"
+    }
+    set spare_islands 1
+}
+set spare_raster_step 10.0
+set spare_search_reach 240.0
+set spare_candidate_pitch 20.0
+set spare_island_width 31.0
+set spare_line_band 400.0
+set spare_grid 50.0
+set spare_clock_radius 150.0
+
 # Routing: signal layers, Metal1 left to pin access inside the cells
 set signal_layers Metal2-Metal5
 
