@@ -17,13 +17,30 @@ set reports $env(STAGE_OUTPUT)_reports
 file mkdir $reports
 set started [clock seconds]
 
-# Read the routed wires at both corners, and stop unless every driver has its parasitics
+# Read the routed wires at both corners, and stop unless every driver has its parasitics; a cell
+# output on no net, such as a spare cell's, has no wires to extract
 proc read_routed_wires {} {
+    global block
     read_extracted_wires
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set unread {}
+    foreach line [split $annotation "\n"] {
+        set driver [string trim $line]
+        if {$driver eq "" || [regexp {^Found \d+ } $driver]} {
+            continue
+        }
+        set iterm [$block findITerm $driver]
+        if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+            lappend unread $driver
+        }
+    }
+    if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
         puts $annotation
-        error "macro clock eco: some drivers have no parasitics from the extraction"
+        error "macro clock eco: the annotation report gives no count of unannotated drivers"
+    }
+    if {[llength $unread] > 0} {
+        puts $annotation
+        error "macro clock eco: [llength $unread] drivers have no parasitics from the extraction, such as [lindex $unread 0]"
     }
 }
 
@@ -164,6 +181,8 @@ proc size_chain {macro offset} {
 
 # Take a padding cell out of a macro's chain, its loads moved to its input net
 proc remove_padding {cell} {
+    global placed_cells
+    set placed_cells [lsearch -all -inline -exact -not $placed_cells $cell]
     set input [[$cell findITerm A] getNet]
     set output [[$cell findITerm X] getNet]
     foreach iterm [$output getITerms] {

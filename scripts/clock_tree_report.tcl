@@ -92,8 +92,8 @@ read_spef $spef_file
 set_hierarchy_separator /
 file delete $spef_file
 
-# Stop unless every driver with wires has its parasitics: only an input port without wires may
-# be left out
+# Stop unless every driver with wires has its parasitics: only an input port without wires, and a
+# cell output on no net, such as a spare cell's, may be left out
 with_output_to_variable annotation_report {report_parasitic_annotation -report_unannotated}
 set unread {}
 set section ""
@@ -111,6 +111,10 @@ foreach line [split $annotation_report "\n"] {
         continue
     }
     set bterm [$block findBTerm $driver]
+    set iterm [$block findITerm $driver]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        continue
+    }
     if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [[$bterm getNet] getWire] ne "NULL"} {
         lappend unread $driver
     }
