@@ -235,10 +235,20 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
+# Give the setup slack beyond a margin back as smaller cells, in the spare islands setting, whose
+# islands need the room
+if {$spare_islands} {
+    estimate_parasitics -placement
+    set area_before_recovery [cell_area]
+    repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
+    detailed_placement
+    puts [format "cts: area recovery took back %.0f um2" [expr {$area_before_recovery - [cell_area]}]]
+}
+
 # Repair hold at both corners, and hold the hold cells to their share of the area
 estimate_parasitics -placement
 set area_before_hold [cell_area]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 set area_after_hold [cell_area]
 set hold_share [expr {($area_after_hold - $area_before_hold) / $area_after_hold}]

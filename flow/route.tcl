@@ -55,7 +55,7 @@ report_slack global_route_before_repair
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 
@@ -89,19 +89,20 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 
 # Repair slew and timing on extracted wires, at sign-off's capacitance for each corner, and route
-# again; slew counts too, since a long net behind a small cell can meet timing and still miss it
+# again until hold meets its margin there; slew counts too, since a long net behind a small cell
+# can meet timing and still miss it
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
     read_extracted_wires
     lassign [report_slack extracted_$round] setup hold
     set slew_violations [sta::max_slew_violation_count]
     puts "route: extracted_$round has $slew_violations pins over their slew limit"
-    if {$setup >= 0 && $hold >= 0 && $slew_violations == 0} {
+    if {$setup >= 0 && $hold >= $hold_margin && $slew_violations == 0} {
         break
     }
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5

@@ -51,8 +51,20 @@ if {$grade == 160} {
 # so that they do not crowd the lane hub
 set clock_padding_spacing 40.0
 
+# Timing repair: setup slack in ns kept at the slow corner when the spare islands setting gives the
+# rest back as smaller cells after the clock tree
+set recovery_setup_margin 0.12
+
 # Timing repair: hold margin in ns, kept in hand because hold into the SRAM inputs needs it
 set hold_margin 0.1
+
+# Timing repair: options of hold repair. Hold repair also pads ends that already meet the margin
+# unless told not to: on extracted wires it put 1,421 hold buffers on a trial layout of release 2.1
+# where 24 ends missed the margin. The spare islands setting pads only the ends that miss it.
+set hold_repair_options {}
+if {$spare_islands} {
+    set hold_repair_options {-hold_missed_only}
+}
 
 # Timing repair: slew margin in percent, since the SRAM inputs' limit of 0.595 ns is tighter than the cells'
 set slew_margin 10
