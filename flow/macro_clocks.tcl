@@ -127,13 +127,15 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     }
     incr macro_index
 
-    # Tap the lowest net of the chain that gives the aimed lead, then pad a lead that is too long
+    # Tap the lowest net of the chain that gives the aimed lead and stays within the fanout limit,
+    # then pad a lead that is too long
     set level 0
     [$buffer findITerm A] connect [lindex $chain $level]
     while {1} {
         estimate_parasitics -placement
         set lead [expr {$register_mean - [slow_arrival $name/A_CLK]}]
-        if {$lead >= $macro_clock_lo || $level == [llength $chain] - 1} {
+        set loads [llength [lmap iterm [[lindex $chain $level] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+        if {($lead >= $macro_clock_lo && $loads <= $clock_cluster_size) || $level == [llength $chain] - 1} {
             break
         }
         incr level
