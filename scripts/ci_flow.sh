@@ -5,13 +5,15 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Pin the threads of every layout run and of the equivalence check; the grade, 143 by default, picks
-# the build folder
+# the build folder, and 160_spares builds release 2.1, the 160 MHz grade with spare islands
 threads=4
 grade=${1:-143}
+spares=0
 case $grade in
     143) placed=build/flow/3_place ;;
     160) placed=build/grade_160/flow/3_place ;;
-    *) echo "ci_flow: FAIL unknown grade $grade, use 143 or 160"; exit 1 ;;
+    160_spares) grade=160; spares=1; placed=build/grade_160_spares/flow/3_place ;;
+    *) echo "ci_flow: FAIL unknown grade $grade, use 143, 160 or 160_spares"; exit 1 ;;
 esac
 
 # Run one part and report its time; stop at the first that fails
@@ -28,18 +30,18 @@ run_part() {
 }
 
 # Build synthesis and layout through placement, each stage only if its inputs changed
-run_part "synthesis" make GRADE=$grade THREADS=$threads synth
-run_part "layout through placement" make GRADE=$grade THREADS=$threads place
+run_part "synthesis" make GRADE=$grade SPARES=$spares THREADS=$threads synth
+run_part "layout through placement" make GRADE=$grade SPARES=$spares THREADS=$threads place
 grep -E "^(worst slack|tns|place: functional|place: [0-9]+ cells)" $placed.log \
     || { echo "ci_flow: FAIL, no timing summary in $placed.log"; exit 1; }
 
 # Check constraints, endpoints, macros and supplies on the placed database, and see each check
 # fail on a fault planted in a copy
-run_part "layout checks" make GRADE=$grade THREADS=$threads $placed.checked
-run_part "layout checks with planted faults" make GRADE=$grade THREADS=$threads $placed.damage_checked
+run_part "layout checks" make GRADE=$grade SPARES=$spares THREADS=$threads $placed.checked
+run_part "layout checks with planted faults" make GRADE=$grade SPARES=$spares THREADS=$threads $placed.damage_checked
 
 # Prove the placed netlist, scan stitched, equal to the RTL
-run_part "equivalence" make GRADE=$grade THREADS=$threads $placed.equivalent
+run_part "equivalence" make GRADE=$grade SPARES=$spares THREADS=$threads $placed.equivalent
 
 # Hold the placement and settings to the floorplan and scan targets
 run_part "floorplan check" scripts/check_floorplan $placed.def
@@ -47,4 +49,11 @@ run_part "floorplan check" scripts/check_floorplan $placed.def
 # Show that the floorplan check fails on each fault planted in a damaged copy
 run_part "floorplan check of a damaged copy" scripts/check_floorplan --damage $placed.def
 
-echo "ci_flow: grade $grade passed in $SECONDS s"
+# Measure the spare islands on the placement, and see the check fail without one island and with
+# one spare flop behind a clock gate
+if [ $spares = 1 ]; then
+    run_part "spare check" scripts/spare_islands $placed.def
+    run_part "spare check of damaged copies" scripts/spare_islands --damage --work build/ci/spare_islands_damage $placed.def
+fi
+
+echo "ci_flow: grade ${1:-143} passed in $SECONDS s"
