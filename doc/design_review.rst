@@ -218,3 +218,51 @@ A minor point of the same review: four times the 40.079 MHz bunch clock is
 160.32 MHz, so a period of 6.25 ns would be 12 ps optimistic against the
 boards' clock. The grade is constrained at 6.237 ns, which the grade's limits
 set for ``clk`` in func and mbist.
+
+
+Release 2.1 review
+==================
+
+The plan's section on release 2.1 was reviewed by working cases through it,
+with the requirements and the plan alone. Four faults and one fault of a
+later release's plan were shown, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The islands are placed before the clock tree and every spare is kept from change. The tree builder must move each spare flop's clock pin from the clock net to a leaf buffer's net, which a ``dont_touch`` instance refuses, so the flow stops at the clock tree and there is no layout.
+     - high
+     - ``dont_touch`` holds the spare gates, buffers, delay cells, diodes, tie cells and tie nets. The spare flops are left free of it and held by their fixed placement status. The spare check confirms each flop's name, master, place and tie-offs on the final layout against the placement stage.
+     - Release 2.1's layout reaching its final stage; ``scripts/spare_islands --placed`` on the final layout in ``make signoff``
+   * - SR-2
+     - A spare flop hung on the nearest leaf in a lane channel lies below a stage clock gate. A later fix that makes it a control bit writes it while the lane is held, as tables are loaded, so the gate is closed and the write is lost. Scan opens every gate in shift and timing passes through the gate, so only a gate-level run of the fixed netlist would show it.
+     - high
+     - Every spare flop is a sink of the ungated net of its domain's clock, above every clock gate.
+     - ``scripts/spare_islands`` traces each spare flop's clock to its port through buffers and inverters alone, and fails on a copy with one spare flop moved behind a clock gate
+   * - SR-3
+     - A route of about 1.5 mm with spare buffers at island spacing leaves gate-side runs of 250 to 300 um. A drive-4 buffer's input takes about 315 um of minimum-width wire before the antenna ratio of 200 is broken, and a flop's input about 226 um. Antenna repair inserts diodes, and a layout with frozen base layers takes no new cell. A spare flop put on a scan chain makes a new shift hop, the usual hold-critical path, with only a buffer or an inverter pair to slow it.
+     - high
+     - Each island holds one antenna diode, its pin unconnected, and one delay cell, its input tied low. A fix in metal mends an antenna with a spare diode or a move to a higher layer, and a hold miss with a spare delay cell, and runs no repair that inserts cells.
+     - ``scripts/spare_islands`` counts both kinds in every island
+   * - SR-4
+     - The plan's next release added a per-lane result enable, to stop a lane's results after a failed field BIST. After a failing BIST, software keeps the lane held, and a held lane already drops every candidate, so the enable would change an output only while the lane's tables are taken as good, and its cells would serve no function.
+     - high, for the next release
+     - The plan names no function for the first fix in metal. It gives the kinds of fix that the spares serve, and the fix is chosen, planned and reviewed as a release of its own.
+     - None in release 2.1; the next release's own review
+   * - SR-5
+     - The island count and reach were set on the first core of 2,100 by 1,750 um, where about 75 islands reached 200 um. On the frozen 2,299.2 by 1,916.5 um core that reach needs 85 to 91. Reach taken as x plus y counts a site just under lane 0's row B as 175 um from an island in the north strip, while its route runs round the row for about 1,800 um. One line of islands cannot reach both edges of lane 2's channel, which is over 400 um tall, and 85 islands would leave utilization at 53.49% even after the planned recovery.
+     - medium
+     - The count follows from the frozen core. The reach is 250 um along a path round macros, halos and the keep-out, lane 2's channel gets two lines of islands, and islands stand in every strip and gap. Utilization is aimed at 53.4% or less, with at least 0.2 points of cell area recovered.
+     - ``scripts/spare_islands``'s reach round macros, which fails on a copy with one island taken out; ``scripts/check_floorplan --utilization-band 52.5 53.5`` on the final layout
+
+The review also worked through the cost of an island, the power and IR drop
+of the spares (the spare flops' clock pins add about 0.3 mW against about
+250 mW) and a route of about eight repeater stages at 6.237 ns as a
+register-to-register path, and found them sound.

@@ -58,6 +58,8 @@ Command                    Result
                            equivalence with the RTL
 ``make grade_160``         The 160 MHz grade's final layout, as ``make
                            GRADE=160 final``
+``make grade_160_spares``  Release 2.1's final layout, the grade with spare
+                           islands, as ``make GRADE=160 SPARES=1 final``
 ``make views``             The hand-off views of release 1.1 in
                            ``build/views/``, of the ECO in
                            ``build/station_mask/views/`` and of the 160 MHz
@@ -67,10 +69,10 @@ Command                    Result
 ``make handoff``           The views and the IR report of each set's last
                            sign-off run
 ``make signoff``           Everything above from a clean checkout, then the
-                           whole sign-off runs of the 160 MHz grade,
-                           release 1.1 and the ECO, two side by side, and
-                           the project's own checks on the three final
-                           layouts
+                           whole sign-off runs of release 2.1, the 160 MHz
+                           grade, release 1.1 and the ECO, two side by
+                           side, and the project's own checks on the four
+                           final layouts
 ``make layout_image``      ``doc/images/placed.png``
 ``make routed_image``      ``doc/images/routed.png``
 =========================  ===================================================
@@ -108,6 +110,7 @@ Configuration                             Release                Reports in
 ``signoff/muon_refit.toml``               1.1                    ``build/signoff/muon_refit/``
 ``signoff/muon_refit_station_mask.toml``  1.2, the ECO           ``build/signoff/muon_refit_station_mask/``
 ``signoff/muon_refit_160.toml``           2.0, 160 MHz grade     ``build/signoff/muon_refit_160/``
+``signoff/muon_refit_160_spares.toml``    2.1, spare islands     ``build/signoff/muon_refit_160_spares/``
 ========================================  =====================  ==============================================
 
 The first judges ``build/synth/muon_refit.v`` and ``build/flow/6_final.def``
@@ -115,12 +118,14 @@ and ``.gds``. The second judges the patched RTL's own synthesis and the
 ECO's final layout in ``build/station_mask/``, with the same limits, a
 ``[frozen]`` table that holds the ECO to the outline, pins, placement and
 clock tree of release 1.1's final layout, and goals of its own for what the
-ECO may disturb. The third is described in "The 160 MHz grade".
+ECO may disturb. The third is described in "The 160 MHz grade", and the
+fourth in "Release 2.1: spare islands".
 
-``make signoff`` builds every stage, the ECO, the grade and the views, then
-runs the three configurations, the grade first, at most ``SIGNOFF_SLOTS``
-(2) of them side by side, a third starting when one ends. The project's own
-checks on the three final layouts run one after another alongside.
+``make signoff`` builds every stage, the ECO, the grade, release 2.1 and the
+views, then runs the four configurations, release 2.1 and the grade first,
+at most ``SIGNOFF_SLOTS`` (2) of them side by side, the next starting when
+one ends. The project's own checks on the four final layouts run one after
+another alongside.
 ``SIGNOFF_OPTIONS`` passes options such as ``--record -j 6`` to every run.
 ``SIGNOFF_RELEASE`` names configurations to run again at the release bars
 (``--release``, with ``SIGNOFF_OPTIONS`` less ``--record``) once their
@@ -158,9 +163,10 @@ instead of ``SIGNOFF PASS``.
 Own checks
 ==========
 
-``make signoff`` runs these scripts on the three final layouts, release
-1.1's, the ECO's and the 160 MHz grade's, after the sign-off runs
-(``address_hold`` on the ECO's alone), and ``make views`` runs
+``make signoff`` runs these scripts on the four final layouts, release
+1.1's, the ECO's, the 160 MHz grade's and release 2.1's, alongside the
+sign-off runs (``address_hold`` on all but release 1.1's, ``spare_islands``
+on release 2.1's alone), and ``make views`` runs
 ``compare_lef``. Each also runs with ``--damage`` on a copy or in a run with
 planted faults, and passes there only if it catches every one.
 
@@ -186,6 +192,10 @@ Script                         Check
                                address pins still from the fall of ``rst_n``
                                to the next ``clk`` edge while the read is
                                enabled.
+``scripts/spare_islands``      The spare islands of release 2.1: each
+                               island's mix, the reach round macros, the
+                               tie-offs, the spare flops' clocks and scan,
+                               their places, and the spare area
 ``scripts/compare_lef``        The abstract of the ECO, and that of the
                                160 MHz grade, equals release 1.1's, statement
                                by statement
@@ -301,9 +311,12 @@ Folder                              Content
 ``build/grade_160/views/``          Release 2.0's hand-off set
 ``build/grade_160/checks/``         Work folders of the own checks on the
                                     grade
+``build/grade_160_spares/``         Release 2.1's stage databases, final
+                                    layout, hand-off set and own checks, in
+                                    ``flow/``, ``views/`` and ``checks/``
 ``build/signoff/``                  One folder for each sign-off
                                     configuration, with its report
-``build/signoff_logs/``             The logs of ``make signoff``'s three runs
+``build/signoff_logs/``             The logs of ``make signoff``'s runs
 ``build/ci/``                       The logs of each CI step
 ==================================  ==========================================
 
@@ -488,6 +501,11 @@ Step              Content
                   lock,design,bench``, with the bench at 6.237 ns
 ================  ============================================================
 
+A fourth step, ``flow_160_spares``, runs ``scripts/ci_flow.sh 160_spares``:
+release 2.1's layout through placement in ``build/grade_160_spares/``, the
+same checks and proof as for the grade, and the spare check with its damaged
+copies on the placed DEF.
+
 In CI the floorplan check holds the grade's placement within three points of
 53%, as it holds release 1.1's. The band applies to the final layout alone.
 
@@ -498,3 +516,60 @@ Pending rows
 6.237 ns, ``mask_resets`` included, since its third reset point became
 0.4 ns after an edge (review case GR-6); before, its wait of the ``clk``
 period less 6.6 ns was negative at 6.237 ns and five rows stood open.
+
+
+Release 2.1: spare islands
+==========================
+
+Release 2.1 is the 160 MHz grade with islands of spare cells for fixes in
+metal alone (plan, "Release 2.1: spare islands"). The make setting
+``SPARES=1``, given with ``GRADE=160``, builds it from the grade's synthesis
+in ``build/grade_160_spares/``. With ``SPARES=0``, the default, the flow
+builds releases 1.1, 1.2 and 2.0 to their final DEFs. Either of these
+commands builds release 2.1's final layout::
+
+    make GRADE=160 SPARES=1 final
+    make grade_160_spares
+
+The setting changes three stages:
+
+==================  ==========================================================
+Stage               With ``SPARES=1``
+==================  ==========================================================
+Placement           ``flow/spares.tcl`` finds the island sites with
+                    ``flow/spare_sites.py`` and adds the islands at fixed
+                    places after design repair and before legalization. It
+                    logs the islands' names and the clock of their flops.
+Clock trees         After setup repair, gives the setup slack beyond 0.12 ns
+                    back as smaller cells, and then repairs hold only at the
+                    ends that miss the margin.
+Routing             Repairs hold only at the ends that miss the margin.
+==================  ==========================================================
+
+``signoff/muon_refit_160_spares.toml`` judges release 2.1's final layout with
+the grade's synthesis, design file and limits. ``make signoff`` runs it
+first, and runs the grade's own checks on release 2.1's final layout, with
+its folders in ``build/grade_160_spares/checks/``, together with the spare
+check::
+
+    scripts/spare_islands --placed build/grade_160_spares/flow/3_place.def build/grade_160_spares/flow/6_final.def
+    scripts/spare_islands --damage --work build/grade_160_spares/checks/spare_islands_damage build/grade_160_spares/flow/6_final.def
+
+The spare check measures the islands on the final layout. It gives each
+island's mix, the reach of every site round macros, halos and the keep-out
+on a 2 um raster with the worst site and its distance, every spare input on
+a tie cell of its own island, every spare output open, each spare flop's
+clock traced to its port through buffers and inverters alone, the spare
+flops off the chains, and the spare cells' count and area. With
+``--placed`` it holds every spare to the master, place and orientation of
+the placement stage. Its damaged run takes out the island whose loss breaks
+the reach, and moves one spare flop's clock behind a clock gate, and each
+copy must fail for that cause. ``scripts/scan_shift`` and
+``scripts/check_floorplan`` count the spare flops apart from the chains, as
+flops with their scan input and enable tied low and their output open, and
+fail any other flop that is off the chains.
+
+``make views`` builds release 2.1's hand-off set in
+``build/grade_160_spares/views/`` and compares its LEF with release 1.1's as
+for the grade. ``make GRADE=160 SPARES=1 routed_image`` draws
+``doc/images/routed_160_spares.png`` with the spare cells marked.

@@ -10,7 +10,9 @@ AHB-Lite from the north, and the memories are tested by an at-speed March C-
 BIST reached from a JTAG TAP through IEEE 1687 segment insertion bits. The
 block is implemented flat in IHP SG13G2 at 143 MHz (7.0 ns) as one sign-off
 level. Release 2.0 adds a second grade of the same block at 160.32 MHz
-(6.237 ns), given in "The 160 MHz grade".
+(6.237 ns), given in "The 160 MHz grade". Release 2.1 is that grade with
+islands of spare cells for fixes in metal alone, given in "Release 2.1: spare
+islands".
 
 This document is the specification. The ports and registers, and the outcome
 wherever requests meet, are given in the interface specification. The design
@@ -872,3 +874,175 @@ final layout.
   checks on every final layout.
 * The grade's hand-off set is built in ``build/grade_160/views`` and read back
   as release 1.1's is, and its LEF is compared with release 1.1's.
+
+
+Release 2.1: spare islands
+==========================
+
+Releases 1.1 to 2.0 hold no spare cells, so a functional fix found after the
+masks are made would need every layer again. Release 2.1 is the 160 MHz grade
+laid out again with islands of spare cells in its base layers, so that such a
+fix can be made by changing metal and vias alone. Its function, clocks, port
+budgets, abstract and sign-off limits are release 2.0's, and releases 1.1,
+1.2 and 2.0 stay as they are.
+
+Island contents
+---------------
+
+Each island holds the cells of a small register-level fix, a repeater and
+the two repairs that a fix in metal may need, and the tie cells of their
+inputs:
+
+==================  ========================  =====  =============================
+Cell                Master                    Count  Inputs
+==================  ========================  =====  =============================
+Scan flop           ``sg13g2_sdfrbpq_1``      1      ``D``, ``SCD``, ``SCE`` low,
+                                                     ``RESET_B`` high, ``CLK`` on
+                                                     the clock tree
+NAND2               ``sg13g2_nand2_1``        2      low
+NOR2                ``sg13g2_nor2_1``         2      low
+Inverter            ``sg13g2_inv_1``          2      low
+MUX2                ``sg13g2_mux2_1``         1      low
+XOR2                ``sg13g2_xor2_1``         1      low
+AOI21               ``sg13g2_a21oi_1``        1      low
+OAI21               ``sg13g2_o21ai_1``        1      low
+Buffer              ``sg13g2_buf_4``          1      low
+Delay cell          ``sg13g2_dlygate4sd3_1``  1      low
+Antenna diode       ``sg13g2_antennanp``      1      pin unconnected
+Tie low             ``sg13g2_tielo``          4      26 loads, 8 at most a cell
+Tie high            ``sg13g2_tiehi``          1      the flop's ``RESET_B``
+==================  ========================  =====  =============================
+
+An island is 19 cells, 60.0 um of row (226.8 um2), fixed in two rows about
+31 um wide. Every spare input is on a tie cell of its own island, never
+straight on a rail, and every spare output is unconnected. The delay cell
+mends a hold miss that a fix creates, and the diode an antenna on a new long
+route, since no repair that inserts cells can run once the base layers are
+frozen. Cells are named ``spare_<island>_<kind>_<n>``, for example
+``spare_r19c05_nand2_1``. The island is named by the row and column of the
+50 um grid cell that holds its centre, counted from the core's south-west
+corner, so that every spare is found by ``spare_*``.
+
+Reach
+-----
+
+Every standard-cell site outside the macros, their 4 um halos and the
+keep-out lies within 250 um of an island. The distance is measured as a
+Manhattan path that goes round macros, halos and the keep-out, since no
+north-south wire crosses a macro row. Measured as x plus y alone, a site just
+under lane 0's row B would count as 175 um from an island in the north strip,
+while its route runs round the row for about 1,800 um.
+
+The islands stand on lines along the bands of free rows. A line along the
+middle of a band of height h reaches both edges of the band with h/2 of its
+reach and leaves the rest along the row, so islands on the line stand
+2 (R - h/2) apart. The flow searches sites on a 10 um raster with R = 240 um,
+a raster step inside the 250 um that the layout is held to:
+
+========================  ============  =====  =========  =======
+Band                      Height        Lines  Spacing    Islands
+========================  ============  =====  =========  =======
+Lane 0 channel            307 um        1      173 um     13
+Lane 1 channel            307 um        1      173 um     13
+Lane 2 channel            446 um        2      257 um     7 + 7
+North strip               117.5 um      1      363 um     7
+========================  ============  =====  =========  =======
+
+A band taller than 400 um gets two lines, each at the middle of its half, so
+lane 2's channel has two rows of islands. Where the lines leave sites out of
+reach, in the west passage, the east edge strip, the gaps between the macro
+rows and the rows in front of the shorter macros, the flow adds islands one
+by one, each at the site that reaches most of what is still unreached, and
+then drops any of those that the others make needless. On the frozen core
+this gives 47 islands on lines and 22 in the gaps, 69 in all. Islands stay
+out of the channel mouths, whose density limit a fixed cell may not break.
+
+Clocks and scan
+---------------
+
+Each spare flop is a sink of the ungated net of its domain's clock, above
+every clock gate. A flop behind a lane's clock gate would get no edge while
+the lane is held, which is when a control bit is written, and a flop whose
+clock pin is tied off is an unclocked register. The flow connects the flop's
+``CLK`` to the port net of ``clk`` before the clock tree is built, and the
+tree stage puts every ``clk`` sink that is not a clock gate on its lane's
+register branch, which hangs above the lane's gates. In the north strip an
+island takes ``clk`` or ``hclk`` by region, the clock of most registers
+within 150 um of it. On the frozen core one island takes ``hclk``.
+
+Spare flops are on no scan chain, since their ``SCD`` and ``SCE`` are tied low
+and their ``Q`` is unconnected. A later fix can put one on a chain in metal,
+with the island's delay cell where the new shift hop needs hold.
+
+Flow
+----
+
+The islands are added in the placement stage, after global placement and
+design repair and before the first legalization, at fixed places
+(``flow/spares.tcl``). Legalization moves the other cells round them. The
+spare gates, buffers, delay cells, diodes and tie cells, and the tie nets,
+are kept from sizing, buffering and removal (``dont_touch``) through every
+later stage. The spare flops are left free of it, because the clock tree
+builder must move their clock pins onto its leaf nets, and are held by their
+fixed placement status alone. Sign-off needs no entry for the spares.
+
+``make GRADE=160 SPARES=1 TARGET`` builds TARGET for release 2.1 in
+``build/grade_160_spares``, from the grade's synthesis. Without the setting
+the flow rebuilds releases 1.1, 1.2 and 2.0 to their final DEFs. Release
+2.1 is signed off with ``signoff/muon_refit_160_spares.toml``, which
+includes the grade's limits unchanged and holds release 1.1's outline, pins
+and pin order.
+
+Cost and utilization
+--------------------
+
+The 69 islands are 1,311 cells and 15,649 um2. The core less the keep-out is
+4.186 mm2, so a point of utilization is 41,860 um2 and the spares take 0.374
+points. Release 2.0's 53.27% would rise to 53.65%, outside the band of 52.5%
+to 53.5% that the grade's floorplan keeps. Release 2.1 is aimed at 53.4% or
+less, so at least 0.25 points, about 10,300 um2, must come back from release
+2.0's own cells. The spares are not cut to make room.
+
+Release 2.0's final layout spent its cell area as follows:
+
+========================================  ============
+Cells (by the name the flow gives them)   Area (um2)
+========================================  ============
+Synthesized logic and its scan flops      1,007,188
+Buffers of placement and setup repair     102,622
+Clock tree                                31,761
+Hold cells                                32,169
+Tie cells                                 19,908
+Buffers for fanout and slew               20,746
+Port buffers                              8,130
+========================================  ============
+
+Two of these were larger than their paths needed:
+
+* Hold cells. Hold repair pads every end below its margin of 0.1 ns, and
+  unless told otherwise it also pads ends that already meet it. On a trial
+  layout of release 2.1 it put 1,421 hold buffers on the extracted wires
+  where 24 ends missed the margin. Release 2.1 keeps the margin of 0.1 ns and
+  pads only the ends that miss it. Routing repairs the extracted wires until
+  hold meets the margin, as releases 1.1 and 2.0 happened to do.
+* Setup slack. Release 2.0 signed off with 0.309 ns of setup slack, and the
+  cells that setup repair had sized up on paths with that slack stayed
+  large. After the clock tree, release 2.1 gives the setup slack beyond
+  0.12 ns at the slow corner back as smaller cells, before hold repair.
+
+Sharing tie cells between nearby macro pins was tried first and dropped,
+because placement's own tie repair gives each macro pin its own tie cell
+again, and the count of tie cells rose. The recovered area and the
+utilization of the final layout are in the run record "Release 2.1".
+
+What a fix in metal can do
+--------------------------
+
+The spares serve the usual fixes of a block after its masks: a few register
+bits and a dozen gates in any region, a route of up to about 2 mm with spare
+buffers as repeaters, an antenna on such a route mended with a spare diode
+or a move to a higher layer, and a hold miss mended with a spare delay cell.
+About eight repeater stages at island spacing fit a register-to-register path
+at 6.237 ns. The function of the first fix in metal is chosen, planned and
+reviewed as a release of its own, and is judged against release 2.1's final
+layout with its base layers frozen.
