@@ -10,8 +10,9 @@ south-east corner is left empty for the chip's process and temperature monitor.
 Every figure below comes from the layout of release 1.1 (commit
 ``eee0f73``), which its whole sign-off run rebuilt from a clean checkout and
 signed off (run record "Closing sign-off"), except in "Release 1.2: station
-mask", which gives the figures of the ECO's layout, and in "Release 2.0: the
-160 MHz grade", which gives those of the grade's layout. Each table names the
+mask", which gives the figures of the ECO's layout, in "Release 2.0: the
+160 MHz grade", which gives those of the grade's layout, and in "Release
+2.1: spare islands". Each table names the
 part of the run or the script that it is taken from. The function, the ports
 and the registers are defined in the design plan and the interface
 specification.
@@ -702,6 +703,90 @@ chip's grid 8.9 mV (VDD) and 13.0 mV (VSS) of the 24 mV budget, about
 35 mOhm (VDD) and 50 mOhm (VSS) in common between the pads and the taps.
 The tap currents of each rail lie between 37.6 and 46.2 mA at the virus
 power, the south taps carrying the most, as in release 1.1.
+
+
+Release 2.1: spare islands
+==========================
+
+Release 2.1 is the 160 MHz grade laid out again with 69 islands of spare
+cells in its base layers, so that a functional fix found after the masks are
+made needs new metal and via masks only. Its function, ports, budgets,
+modes and abstract are release 2.0's, and "Release 2.0: the 160 MHz grade"
+holds for it except for the figures below, which come from release 2.1's
+own layout. Use release 2.1's hand-off set, which ``make views`` builds in
+``build/grade_160_spares/views/`` with the same files as the grade's. Its LEF
+equals release 1.1's but for the pins' antenna figures, as the grade's does.
+
+Where the spares are
+--------------------
+
+Each island holds a scan flop, two NAND2, two NOR2, two inverters, a MUX2,
+an XOR2, an AOI21, an OAI21, a buffer of drive 4, a delay cell and an
+antenna diode, with four tie-low cells and one tie-high cell for their
+inputs. The islands stand on lines along the middle of lane 0's and lane 1's
+channels (13 islands each), on two lines in lane 2's channel (7 each) and
+along the north strip (7), and 22 more stand in the west passage, the east
+edge strip, the gaps between the macro rows and the rows in front of the
+shorter macros. Every standard-cell site lies within 250 um of an island
+along a path round the macros, halos and keep-out. Every spare is named
+``spare_<island>_<kind>_<n>``, the island by the row and column of its 50 um
+grid cell from the core's south-west corner, so ``spare_r19c05_*`` is the
+island in lane 1's channel about 250 um from the west edge. The plan's
+section "Release 2.1: spare islands" lists the cells, and the spare check
+lists every island with its place.
+
+The spare flops are sinks of the ungated ``clk`` tree, or of the ``hclk``
+tree for the one island in the north strip that stands among the AHB
+registers (``r37c22``), above every clock gate. Their ``RESET_B`` is tied
+high, and their scan input, scan enable and data are tied low. The spares
+switch nothing but their flops' clock pins.
+
+A fix in metal
+--------------
+
+A fix uses the spares nearest the logic it changes. Each input that the fix
+uses is taken off its tie net and joined to the new net, and the spare
+outputs that it uses are joined to their loads. Spares that the fix leaves
+unused stay tied. A spare flop becomes a register of its domain as it
+stands: its clock pin is already on the tree, and its ``RESET_B`` can be
+moved from its tie cell to the domain's synchronized reset. A new route of
+more than about 250 um takes the island's buffer as a repeater. An antenna
+on a new long route is mended with the island's diode or by a move to a
+higher layer, and a hold miss with the island's delay cell, because no cell
+can be added once the base layers are frozen. The fixed layout keeps
+release 2.1's outline, pins and base layers, so the chip takes the new GDS,
+netlist, timing models and parasitics, and the antenna figures of the
+abstract's pins where the fix rewires them. The fix itself is
+a release of its own, judged against release 2.1's final layout with its
+base layers frozen.
+
+Figures of release 2.1's layout
+-------------------------------
+
+The clock trees are built anew, with the spare flops among their sinks:
+
+============  ======  =========  ==========  =======  ==============  ==============
+Clock         Corner  Earliest   Insertion   Skew     Mean at port    Farthest port
+                      sink (ns)  delay (ns)  (ns)     registers (ns)  register from
+                                                                      the mean (ns)
+============  ======  =========  ==========  =======  ==============  ==============
+``clk``       slow    1.663      2.162       0.499    1.917           0.198
+``clk``       typ     1.086      1.436       0.350    1.275           0.137
+``clk``       fast    0.760      1.037       0.278    0.909           0.113
+``hclk``      slow    0.998      1.070       0.073    1.046           0.048
+``hclk``      typ     0.680      0.699       0.019    0.690           0.010
+``hclk``      fast    0.467      0.496       0.029    0.477           0.019
+``jtag_tck``  slow    1.189      1.357       0.167    1.266           0.090
+``jtag_tck``  typ     0.829      0.945       0.117    0.882           0.063
+``jtag_tck``  fast    0.612      0.709       0.097    0.657           0.052
+============  ======  =========  ==========  =======  ==============  ==============
+
+The table comes from ``scripts/clock_tree_report`` on release 2.1's final DEF
+with the grade's func constraints, as for release 2.0. Over the registers
+alone the ``clk`` skew at the slow corner is 0.329 ns. The macro leads are
+0.217 to 0.282 ns at the slow corner and 0.098 to 0.164 ns at the fast
+corner. Give each clock pin the mean arrival of this table as its insertion
+delay at each corner.
 
 
 What was not checked
