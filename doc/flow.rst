@@ -134,9 +134,9 @@ recorded run has passed, in a folder of their own such as
 and ``--record`` in one run, and the release bars compare the figures with
 the record. The logs are in ``build/signoff_logs/``. The target runs every
 check even when one fails, lists those that failed, and fails if any did.
-The release 2.0 closing run was::
+The release 2.1 closing run was::
 
-    make signoff SIGNOFF_OPTIONS="--record -j 6" SIGNOFF_RELEASE=signoff/muon_refit_160.toml
+    make signoff SIGNOFF_OPTIONS="--record -j 6" SIGNOFF_RELEASE=signoff/muon_refit_160_spares.toml
 
 Memory, not cores, limits the runs side by side. Each run's own process
 holds 6.5 to 8.8 GB once its layout checks have read the design, and each of
@@ -146,6 +146,14 @@ stop: 22.7 GB in the three runs' processes, 17.2 GB in DRC and LVS jobs,
 5.2 GB in timing jobs), and the kernel stopped the ECO's run 21 minutes in.
 Two runs at ``-j 7`` each had fitted in release 1.2's closing run. Hence two
 slots of ``-j 6``, which leave two cores and some memory for the own checks.
+In release 2.1's closing run a third run at ``-j 4`` took free memory under
+3 GB within ten minutes.
+
+The DRC sets the length of a run. On the machine of release 2.1's closing
+run, the DRC of a 160 MHz layout took about 85 minutes, most of it in one
+single-threaded job of the kit's extra rules, against 24 minutes in release
+2.0's closing run. With four configurations and a release run, ``make
+signoff`` then takes over four hours, so start it early.
 Run ``make signoff`` without ``GRADE``, since it covers every grade and
 refuses ``GRADE=160``.
 

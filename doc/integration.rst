@@ -788,6 +788,13 @@ alone the ``clk`` skew at the slow corner is 0.329 ns. The macro leads are
 corner. Give each clock pin the mean arrival of this table as its insertion
 delay at each corner.
 
+Release 2.1's sign-off (closing run of ``80c8f2e``) gives +0.247 ns of
+setup slack in func and mbist at the slow corner, and +0.043 ns of hold in
+shift and +0.091 ns in func and mbist at the fast corner. Its worst static
+drop is 12.05 mV on VDD and 8.91 mV on VSS at the virus power of 247.5 mW,
+and 15.06 mV and 11.14 mV at 1.25 times that power, with 206.2 mA a rail
+at the virus power, as for release 2.0 within 0.1 mV.
+
 
 What was not checked
 ====================

@@ -869,7 +869,7 @@ final layout.
   own checks and the limits files of both grades. The flow scripts are not
   locked, so that one flow serves both grades by the setting, but their
   default must never change what releases 1.1 and 1.2 build.
-* ``make signoff`` rebuilds and signs off all three configurations, two
+* ``make signoff`` rebuilds and signs off every configuration, two
   runs side by side so that they fit the machine's memory, and runs the own
   checks on every final layout.
 * The grade's hand-off set is built in ``build/grade_160/views`` and read back

@@ -346,3 +346,40 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,218,781
      - release_2_0
+
+   * - ``80c8f2e`` (release 2.1), clean checkout, release 2.1's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``, and ``SIGNOFF PASS`` at the release bars
+     - +0.005 (sign-off's +0.247)
+     - 0.000
+     - +0.100 (sign-off's +0.043)
+     - 0 gcell edges
+     - 0, and no marker in sign-off's DRC
+     - 1,218,379
+     - release_2_1
+   * - ``80c8f2e`` (release 2.1), the same run, the 160 MHz grade's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.074 (sign-off's +0.309)
+     - 0.000
+     - +0.069
+     - 0 gcell edges
+     - 0, and no marker in sign-off's DRC
+     - 1,222,525
+     - release_2_1
+   * - ``80c8f2e`` (release 2.1), the same run, release 1.1's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``
+     - +0.378
+     - 0.000
+     - +0.102
+     - 1 gcell edge
+     - 0, and no marker in sign-off's DRC
+     - 1,216,426
+     - release_2_1
+   * - ``80c8f2e`` (release 2.1), the same run, the ECO's configuration
+     - a sign-off stopped by a memory guard after 24 checks passed, not signed off in this run
+     - +0.377
+     - 0.000
+     - +0.103
+     - not rerouted as a whole (292 nets rerouted)
+     - 0, and no marker in sign-off's DRC
+     - 1,218,781
+     - release_2_1

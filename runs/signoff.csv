@@ -33,6 +33,23 @@ muon_refit_160,setup_slack_ns,0.309068
 muon_refit_160,synth_cells,58709
 muon_refit_160,timed_endpoints,59866
 muon_refit_160,wire_length_um,5.98065e+06
+muon_refit_160_spares,bench_candidates_per_kcycle,3000
+muon_refit_160_spares,bench_latency_cycles,13
+muon_refit_160_spares,bench_workload_end_ns,63506
+muon_refit_160_spares,bench_workload_start_ns,13602
+muon_refit_160_spares,cell_area_um2,1.21838e+06
+muon_refit_160_spares,core_area_um2,4.40632e+06
+muon_refit_160_spares,die_area_um2,4.49756e+06
+muon_refit_160_spares,excepted_endpoints,3774
+muon_refit_160_spares,exceptions,16
+muon_refit_160_spares,hold_slack_ns,0.042595
+muon_refit_160_spares,max_delays_ns,46.237
+muon_refit_160_spares,period_ns,6.237
+muon_refit_160_spares,power_mw,247.468
+muon_refit_160_spares,setup_slack_ns,0.247192
+muon_refit_160_spares,synth_cells,58709
+muon_refit_160_spares,timed_endpoints,59866
+muon_refit_160_spares,wire_length_um,6.02911e+06
 muon_refit_station_mask,bench_candidates_per_kcycle,3000
 muon_refit_station_mask,bench_latency_cycles,13
 muon_refit_station_mask,bench_workload_end_ns,70130
