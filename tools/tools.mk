@@ -93,30 +93,3 @@ $(VIEW_WORK_DIR)/constraints.damage_checked: $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEW
 	    $(LAYPNR) -exit flow/check_constraints.tcl > $(VIEW_WORK_DIR)/constraints.damage_checks.log 2>&1 || { tail -20 $(VIEW_WORK_DIR)/constraints.damage_checks.log; exit 1; }
 	@grep "^checks: the damaged" $(VIEW_WORK_DIR)/constraints.damage_checks.log
 	@touch $@
-
-# Synthesis of the ECO's patched sources
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/synth.sha256
-	@echo "synthesis: patched RTL of $(ECO), log in $(ECO_SYNTH_DIR)/synth.log"
-	SYNTH_DIR=$(ECO_SYNTH_DIR) THREADS=$(THREADS) MACROS="$(MACROS)" DONT_USE="$(SYNTH_DONT_USE)" \
-	    RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
-	    $(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ECO_SYNTH_DIR)/synth.log
-
-# ECO stages: eco/NAME/STAGE.tcl turns the database of the stage before into its own
-$(ECO_FLOW_DIR)/%.odb: $(ECO_FLOW_DIR)/%.sha256
-	@echo "eco: $(ECO_STAGE_SCRIPT_$*) from $(ECO_STAGE_INPUT_$*), log in $(ECO_FLOW_DIR)/$*.log"
-	STAGE_INPUT=$(ECO_STAGE_INPUT_$*) STAGE_OUTPUT=$(ECO_FLOW_DIR)/$* THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
-	    $(LAYPNR) -exit $(ECO_STAGE_SCRIPT_$*) > $(ECO_FLOW_DIR)/$*.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/$*.log; exit 1; }
-
-# Equivalence of the ECO's netlist with the patched RTL, in two proofs that meet at the patched RTL's
-# own synthesis: that synthesis against the RTL, with its stages as hints, and the ECO's netlist
-# against that synthesis, with the stages of both syntheses as hints, since the ECO's netlist keeps
-# release 1.1's names. The direct proof was left undecided after an hour.
-$(ECO_SYNTH_DIR)/$(TOP).equivalent: $(ECO_SYNTH_DIR)/$(TOP).v tools/equivalence.sh
-	tools/equivalence.sh $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/equivalence "$(ECO_RTL_FILES)" "$(MACROS)" $(THREADS)
-	@touch $@
-
-$(ECO_FLOW_DIR)/%.equivalent: $(ECO_FLOW_DIR)/%.odb $(ECO_SYNTH_DIR)/$(TOP).equivalent $(BASE_SYNTH_DIR)/$(TOP).v tools/equivalence.sh
-	tools/equivalence.sh $(ECO_FLOW_DIR)/$*.v $(ECO_SYNTH_DIR)/stages $(ECO_FLOW_DIR)/equivalence_$* "" "$(MACROS)" $(THREADS) \
-	    $(BASE_SYNTH_DIR)/stages 600 $(ECO_SYNTH_DIR)/$(TOP).v
-	@touch $@
