@@ -11,16 +11,13 @@ MACROS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG
 BASE_CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 VIEW_CORNERS = slow typ fast
 
-# Release 1.2: the station mask, as a functional ECO on the final database. The patch set is applied
-# to copies of the sources, which are synthesized once on their own as the reference of equivalence.
+# The station mask's patch set, which release 1.2 made as a functional ECO on release 1.1's final
+# layout, applied to copies of the sources, which the 160 MHz grade builds on
 ECO = station_mask
 ECO_DIR = build/$(ECO)
 ECO_SOURCES = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL_FILES = $(BASE_RTL_FILES:%=$(ECO_SOURCES)/%)
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_FINAL = $(ECO_FLOW_DIR)/6_final
 
 # Grade: 143 builds releases 1.1 and 1.2 at 7.0 ns; 160 builds the 160 MHz grade at 6.237 ns from
 # release 1.2's sources, with its own constraints and build folder. The layout scripts read the
@@ -73,10 +70,34 @@ else ifneq ($(SPARES),0)
 $(error SPARES must be 0 or 1, not $(SPARES))
 endif
 
+# Release 2.2: RESET_CROSSING=1 with GRADE=160 and SPARES=1 builds release 2.1 with the core reset
+# crossings repaired, a second patch set applied after the station mask's, laid out anew with spare
+# islands in a build folder of its own
+RESET_CROSSING ?= 0
+FIX = reset_crossing
+FIX_DIR = build/$(FIX)
+FIX_SOURCES = $(FIX_DIR)/src
+FIX_PATCHES = $(sort $(wildcard eco/$(FIX)/*.patch))
+FIX_RTL_FILES = $(BASE_RTL_FILES:%=$(FIX_SOURCES)/%)
+ifeq ($(RESET_CROSSING),1)
+ifneq ($(GRADE)$(SPARES),1601)
+$(error RESET_CROSSING=1 builds on release 2.1's setting, so give GRADE=160 SPARES=1 too)
+endif
+SYNTH_DIR = $(FIX_DIR)/synth
+FLOW_DIR = $(FIX_DIR)/flow
+RTL_FILES = $(FIX_RTL_FILES)
+SOURCES_APPLIED = $(FIX_SOURCES)/applied
+VIEWS_DIR = $(FIX_DIR)/views
+VIEW_WORK_DIR = $(FIX_DIR)/views_work
+IMAGE_SUFFIX = _$(FIX)
+else ifneq ($(RESET_CROSSING),0)
+$(error RESET_CROSSING must be 0 or 1, not $(RESET_CROSSING))
+endif
+
 include tools/tools.mk
 
 .PHONY: synth floorplan global_place place check_flow layout_image routed_image FORCE
-.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb $(ECO_FLOW_DIR)/%.sha256 $(ECO_FLOW_DIR)/%.odb
+.PRECIOUS: $(FLOW_DIR)/%.sha256 $(FLOW_DIR)/%.odb
 .SECONDEXPANSION:
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -120,7 +141,7 @@ STAGE_FILES_3_place = flow/scan.tcl flow/scan_stitch.tcl flow/spares.tcl flow/sp
 # The 160 MHz grade takes its pins from release 1.1's floorplan
 ifeq ($(GRADE),160)
 $(PIN_SOURCE): FORCE
-	$(MAKE) --no-print-directory GRADE=143 SPARES=0 floorplan
+	$(MAKE) --no-print-directory GRADE=143 SPARES=0 RESET_CROSSING=0 floorplan
 endif
 
 # Hash each step's inputs; the hash file changes only when their content does, so a step reruns
@@ -185,9 +206,6 @@ own_checks = "scripts/scan_shift --out $(2)/scan_shift $(1).v" "scripts/scan_shi
     "scripts/check_floorplan $(1).def" "scripts/check_floorplan --damage $(1).def" \
     "scripts/clock_tree_report $(1).def" "scripts/clock_tree_report --damage $(1).def"
 OWN_CHECKS = $(call own_checks,$(BASE_FLOW_DIR)/6_final,build/checks,design.json)
-ECO_OWN_CHECKS = $(call own_checks,$(ECO_FINAL),$(ECO_DIR)/checks,eco/$(ECO)/design.json) \
-    "scripts/address_hold --out $(ECO_DIR)/checks/address_hold $(ECO_FINAL).v" \
-    "scripts/address_hold --damage --out $(ECO_DIR)/checks/address_hold_damage $(ECO_FINAL).v"
 
 # The 160 MHz grade's checks: its utilization held in a band of a point about 53%, and each macro's
 # clock pins on one net, 0.2 to 0.3 ns ahead of its read-data registers at the slow corner
@@ -216,34 +234,72 @@ GRADE_160_SPARES_OWN_CHECKS = \
     "scripts/spare_islands --placed $(GRADE_160_SPARES_DIR)/flow/3_place.def $(GRADE_160_SPARES_FINAL).def" \
     "scripts/spare_islands --damage --work $(GRADE_160_SPARES_CHECKS)/spare_islands_damage $(GRADE_160_SPARES_FINAL).def" \
     $(subst $(GRADE_160_CHECKS),$(GRADE_160_SPARES_CHECKS),$(subst $(GRADE_160_FINAL),$(GRADE_160_SPARES_FINAL),$(GRADE_160_OWN_CHECKS)))
-SIGNOFF_CONFIGS = signoff/muon_refit_160_spares.toml signoff/muon_refit_160.toml signoff/muon_refit.toml signoff/muon_refit_$(ECO).toml
-SIGNOFF_LOGS = build/signoff_logs
+# Release 2.2's checks are release 2.1's on its own layout and design file, with the reset crossings'
+# check, which must fail on release 2.1's RTL
+FIX_FINAL = $(FIX_DIR)/flow/6_final
+FIX_CHECKS = $(FIX_DIR)/checks
+FIX_OWN_CHECKS = \
+    "scripts/reset_crossings --out $(FIX_CHECKS)/reset_crossings" \
+    "scripts/reset_crossings --damage --out $(FIX_CHECKS)/reset_crossings_damage" \
+    $(subst grade_160/design.json,eco/$(FIX)/design.json,$(subst $(GRADE_160_SPARES_DIR)/,$(FIX_DIR)/,$(GRADE_160_SPARES_OWN_CHECKS)))
 
 # Build the 160 MHz grade's final layout in a make of its own, which keeps its folders apart
-.PHONY: grade_160 grade_160_spares grade_160_views
+.PHONY: grade_160 grade_160_spares reset_crossing
 grade_160:
-	$(MAKE) --no-print-directory GRADE=160 SPARES=0 final
+	$(MAKE) --no-print-directory GRADE=160 SPARES=0 RESET_CROSSING=0 final
 
 # Build release 2.1's final layout, the grade with spare islands, in a make of its own
 grade_160_spares:
-	$(MAKE) --no-print-directory GRADE=160 SPARES=1 final
+	$(MAKE) --no-print-directory GRADE=160 SPARES=1 RESET_CROSSING=0 final
 
-# Run the whole sign-off of the 160 MHz grade, release 1.1 and the ECO, then the configurations in
-# SIGNOFF_RELEASE again at the release bars, at most SIGNOFF_SLOTS runs side by side, and the project's
-# own checks on the four final layouts alongside, each checker also on a damaged copy that it must
-# fail. A release run starts once its configuration's recorded run has passed, since it compares the
-# figures with the record, and writes to a folder of its own. Every check runs, and the target fails
-# if any of them failed. SIGNOFF_OPTIONS passes options such as --record or -j to the sign-off runs
-# (the release runs take them without --record). Each run's driver holds up to 9 GB and each of its
-# jobs up to 6 GB: on a 48 GB machine give two slots -j 6 each.
+# Build release 2.2's final layout in a make of its own
+reset_crossing:
+	$(MAKE) --no-print-directory GRADE=160 SPARES=1 RESET_CROSSING=1 final
+
+# What each sign-off configuration needs: its final layout, its own checks and its hand-off set.
+# Release 1.1's final layout is built for every configuration, since the others freeze its outline
+# and pins.
+LAYOUT_muon_refit = $(BASE_FLOW_DIR)/6_final.odb
+LAYOUT_muon_refit_160 = grade_160
+LAYOUT_muon_refit_160_spares = grade_160_spares
+LAYOUT_muon_refit_reset_crossing = reset_crossing
+CHECKS_muon_refit = $(OWN_CHECKS)
+CHECKS_muon_refit_160 = $(GRADE_160_OWN_CHECKS)
+CHECKS_muon_refit_160_spares = $(GRADE_160_SPARES_OWN_CHECKS)
+CHECKS_muon_refit_reset_crossing = $(FIX_OWN_CHECKS)
+VIEWS_muon_refit_160 = GRADE=160 SPARES=0 RESET_CROSSING=0 SIGNOFF_RUN=build/signoff/$(TOP)_160
+VIEWS_muon_refit_160_spares = GRADE=160 SPARES=1 RESET_CROSSING=0 SIGNOFF_RUN=build/signoff/$(TOP)_160_spares
+VIEWS_muon_refit_reset_crossing = GRADE=160 SPARES=1 RESET_CROSSING=1 SIGNOFF_RUN=build/signoff/$(TOP)_reset_crossing
+LEF_muon_refit_160 = $(GRADE_160_DIR)/views/$(TOP).lef
+LEF_muon_refit_160_spares = $(GRADE_160_SPARES_DIR)/views/$(TOP).lef
+LEF_muon_refit_reset_crossing = $(FIX_DIR)/views/$(TOP).lef
+
+# Configurations that make signoff, views and handoff take: release 2.2 by default. Release 1.1 and
+# the grade's releases 2.0 and 2.1 can be named as well; release 1.2's ECO is built and signed off at
+# the commit that the README names.
+SIGNOFF_CONFIGS ?= signoff/muon_refit_reset_crossing.toml
+SIGNOFF_NAMES = $(basename $(notdir $(SIGNOFF_CONFIGS)))
+SIGNOFF_LAYOUTS = $(foreach name,$(SIGNOFF_NAMES),$(LAYOUT_$(name)))
+SIGNOFF_CHECKS = $(foreach name,$(SIGNOFF_NAMES),$(CHECKS_$(name)))
+GRADE_VIEW_NAMES = $(filter-out $(TOP),$(SIGNOFF_NAMES))
+SIGNOFF_LOGS = build/signoff_logs
+
+# Run the whole sign-off of each configuration in SIGNOFF_CONFIGS, then those in SIGNOFF_RELEASE again
+# at the release bars, at most SIGNOFF_SLOTS runs side by side, and the project's own checks on their
+# final layouts alongside, each checker also on a damaged copy that it must fail. A release run starts
+# once its configuration's recorded run has passed, since it compares the figures with the record,
+# and writes to a folder of its own. Every check runs, and the target fails if any of them failed.
+# SIGNOFF_OPTIONS passes options such as --record or -j to the sign-off runs (the release runs take
+# them without --record). Each run's driver holds up to 9 GB and each of its jobs up to 6 GB: on a
+# 48 GB machine give two slots -j 6 each.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_RELEASE ?=
 SIGNOFF_QUEUE = $(SIGNOFF_CONFIGS:%=%:run) $(SIGNOFF_RELEASE:%=%:release)
-signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_SOURCES)/applied grade_160 grade_160_spares views
-	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, it signs off every grade"; exit 1; fi
+signoff: $(BASE_FLOW_DIR)/6_final.odb $(SIGNOFF_LAYOUTS) views
+	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, SIGNOFF_CONFIGS picks the configurations"; exit 1; fi
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@( for check in $(GRADE_160_SPARES_OWN_CHECKS) $(OWN_CHECKS) $(ECO_OWN_CHECKS) $(GRADE_160_OWN_CHECKS); do \
+	@( for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: running $$check"; \
 	    $$check || echo "    $$check" >> $(SIGNOFF_LOGS)/own_checks.failed; \
 	done > $(SIGNOFF_LOGS)/own_checks.log 2>&1; touch $(SIGNOFF_LOGS)/own_checks.done ) & \
@@ -279,38 +335,42 @@ signoff: $(BASE_FLOW_DIR)/6_final.odb $(ECO_FINAL).odb $(ECO_SYNTH_DIR)/$(TOP).v
 	[ -f $(SIGNOFF_LOGS)/own_checks.done ] || failed="$$failed    the own checks did not end\n"; \
 	[ -f $(SIGNOFF_LOGS)/own_checks.failed ] && failed="$$failed$$(cat $(SIGNOFF_LOGS)/own_checks.failed)\n"; \
 	if [ -n "$$failed" ]; then printf "signoff: these checks failed:\n%b" "$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off runs and the project's own checks on the four layouts passed"
+	echo "signoff: the sign-off runs and the project's own checks passed: $(SIGNOFF_NAMES)"
 
-# Hand-off views of a final layout: release 1.1's by default, and the ECO's with ECO_VIEWS
+# Hand-off views of a final layout: release 1.1's by default, and another configuration's with its
+# VIEWS_ settings
 .PHONY: views handoff release_views release_handoff
 .PRECIOUS: $(VIEW_WORK_DIR)/timing_model_%.sha256 $(VIEW_WORK_DIR)/constraints_%.sha256
 VIEW_FILES = flow/settings.tcl flow/settings_route.tcl flow/settings_views.tcl
 VIEW_MODES = func shift mbist
 MODEL_CONSTRAINTS = $(CONSTRAINTS:%=$(VIEW_WORK_DIR)/%)
-ECO_VIEWS_DIR = $(ECO_DIR)/views
-ECO_VIEWS = FINAL=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_WORK_DIR=$(ECO_DIR)/views_work SIGNOFF_RUN=build/signoff/$(TOP)_$(ECO)
-GRADE_160_VIEWS = GRADE=160 SPARES=0 SIGNOFF_RUN=build/signoff/$(TOP)_160
-GRADE_160_SPARES_VIEWS = GRADE=160 SPARES=1 SIGNOFF_RUN=build/signoff/$(TOP)_160_spares
 
-# Build the three sets, and compare the abstracts of the ECO and the 160 MHz grade with release 1.1's,
-# which the chip keeps. The grade's pins carry antenna figures of its own wiring, so those are listed
-# apart and every other statement must be equal.
-views: release_views grade_160 grade_160_spares
-	$(MAKE) --no-print-directory release_views $(ECO_VIEWS)
-	$(MAKE) --no-print-directory release_views $(GRADE_160_VIEWS)
-	$(MAKE) --no-print-directory release_views $(GRADE_160_SPARES_VIEWS)
-	$(PYTHON_EXE) scripts/compare_lef $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef --damage $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef --antenna-apart $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef --antenna-apart --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_DIR)/views/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef --antenna-apart $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_SPARES_DIR)/views/$(TOP).lef
-	$(PYTHON_EXE) scripts/compare_lef --antenna-apart --damage $(VIEWS_DIR)/$(TOP).lef $(GRADE_160_SPARES_DIR)/views/$(TOP).lef
+# Build release 1.1's set and that of each configuration in SIGNOFF_CONFIGS, and compare each
+# abstract with release 1.1's, which the chip keeps. The 160 MHz layouts' pins carry antenna figures
+# of their own wiring, so those are listed apart and every other statement must be equal.
+views: release_views $(SIGNOFF_LAYOUTS)
+	@for name in $(GRADE_VIEW_NAMES); do \
+	    case $$name in \
+	        muon_refit_160) settings="$(VIEWS_muon_refit_160)"; lef=$(LEF_muon_refit_160) ;; \
+	        muon_refit_160_spares) settings="$(VIEWS_muon_refit_160_spares)"; lef=$(LEF_muon_refit_160_spares) ;; \
+	        muon_refit_reset_crossing) settings="$(VIEWS_muon_refit_reset_crossing)"; lef=$(LEF_muon_refit_reset_crossing) ;; \
+	        *) echo "views: no hand-off set for $$name"; exit 1 ;; \
+	    esac; \
+	    $(MAKE) --no-print-directory release_views $$settings || exit 1; \
+	    $(PYTHON_EXE) scripts/compare_lef --antenna-apart $(VIEWS_DIR)/$(TOP).lef $$lef || exit 1; \
+	    $(PYTHON_EXE) scripts/compare_lef --antenna-apart --damage $(VIEWS_DIR)/$(TOP).lef $$lef || exit 1; \
+	done
 
 handoff: views
 	$(MAKE) --no-print-directory release_handoff
-	$(MAKE) --no-print-directory release_handoff $(ECO_VIEWS)
-	$(MAKE) --no-print-directory release_handoff $(GRADE_160_VIEWS)
-	$(MAKE) --no-print-directory release_handoff $(GRADE_160_SPARES_VIEWS)
+	@for name in $(GRADE_VIEW_NAMES); do \
+	    case $$name in \
+	        muon_refit_160) settings="$(VIEWS_muon_refit_160)" ;; \
+	        muon_refit_160_spares) settings="$(VIEWS_muon_refit_160_spares)" ;; \
+	        muon_refit_reset_crossing) settings="$(VIEWS_muon_refit_reset_crossing)" ;; \
+	    esac; \
+	    $(MAKE) --no-print-directory release_handoff $$settings || exit 1; \
+	done
 
 release_views: $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
     $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
@@ -369,37 +429,31 @@ release_handoff: release_views
 	mv $(VIEW_WORK_DIR)/ir.txt $(VIEWS_DIR)/$(TOP)_ir.txt
 	@echo "handoff: IR report of $(SIGNOFF_RUN) written to $(VIEWS_DIR)/$(TOP)_ir.txt"
 
-# Release 1.2: the station mask ECO
-.PHONY: eco_sources eco_synth eco_edit eco_repair eco_final eco_equivalence
+# Release 2.2's sources: the station mask's patch set and then the reset crossings' one, applied to fresh
+# copies of the RTL, the model and the bench
+.PHONY: fix_sources
+fix_sources: $(FIX_SOURCES)/applied
+
+$(FIX_DIR)/sources.sha256: FORCE
+	$(call hash_files,$(BASE_RTL_FILES) $(sort $(wildcard tb/* model/*)) $(ECO_PATCHES) $(FIX_PATCHES))
+
+$(FIX_SOURCES)/applied: $(FIX_DIR)/sources.sha256
+	rm -rf $(FIX_SOURCES)
+	mkdir -p $(FIX_SOURCES)
+	cp -r rtl model tb $(FIX_SOURCES)/
+	for patch in $(ECO_PATCHES) $(FIX_PATCHES); do echo "sources: applying $$patch"; patch -p1 --no-backup-if-mismatch -s -d $(FIX_SOURCES) < $$patch || exit 1; done
+	@touch $@
+
+# The station mask's patch set on fresh copies of the RTL, the model and the bench
+.PHONY: eco_sources
 eco_sources: $(ECO_SOURCES)/applied
-eco_synth: $(ECO_SYNTH_DIR)/$(TOP).v
-eco_edit: $(ECO_FLOW_DIR)/1_edit.odb
-eco_repair: $(ECO_FLOW_DIR)/2_repair.odb
-eco_final: $(ECO_FINAL).odb
-eco_equivalence: $(ECO_FINAL).equivalent
 
 $(ECO_DIR)/sources.sha256: FORCE
 	$(call hash_files,$(BASE_RTL_FILES) $(sort $(wildcard tb/* model/*)) $(ECO_PATCHES))
 
-# Apply the patch set to fresh copies of the RTL, the model and the bench
 $(ECO_SOURCES)/applied: $(ECO_DIR)/sources.sha256
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl model tb $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) < $$patch || exit 1; done
 	@touch $@
-
-$(ECO_SYNTH_DIR)/synth.sha256: FORCE | $(ECO_SOURCES)/applied
-	$(call hash_files,$(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(BASE_CONSTRAINTS))
-
-# Stages of the ECO, each from the database of the one before; the last one is the flow's own finish
-ECO_STAGE_INPUT_1_edit = $(BASE_FLOW_DIR)/6_final.odb
-ECO_STAGE_SCRIPT_1_edit = eco/$(ECO)/edit.tcl
-ECO_STAGE_FILES_1_edit = $(BASE_SYNTH_DIR)/registers.tsv
-ECO_STAGE_INPUT_2_repair = $(ECO_FLOW_DIR)/1_edit.odb
-ECO_STAGE_SCRIPT_2_repair = eco/$(ECO)/repair.tcl
-ECO_STAGE_INPUT_6_final = $(ECO_FLOW_DIR)/2_repair.odb
-ECO_STAGE_SCRIPT_6_final = flow/finish.tcl
-
-$(ECO_FLOW_DIR)/%.sha256: FORCE | $$(ECO_STAGE_INPUT_$$*)
-	$(call hash_files,$(ECO_STAGE_INPUT_$*) $(ECO_STAGE_SCRIPT_$*) $(ECO_STAGE_FILES_$*) eco/$(ECO)/eco_steps.tcl $(FLOW_FILES) $(ROUTE_FILES) scripts/merge_gds.py)
