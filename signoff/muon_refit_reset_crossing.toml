@@ -62,8 +62,8 @@ reason = "every transfer is a single word, so the burst type, the protection and
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_registers.u_ahb_slave.request", "u_ahb_registers.u_core_registers.acknowledge", "u_lane*.u_bist.done", "u_lane*.u_bist.running"]
-reason = "the register handshake's request and acknowledge and each engine's busy and done flags are single bits, each into a two-flop synchronizer"
+from = ["u_ahb_registers.u_ahb_slave.request", "u_ahb_registers.u_core_registers.acknowledge", "u_ahb_registers.u_ahb_slave.core_reset_seen", "u_lane*.u_bist.done", "u_lane*.u_bist.running"]
+reason = "the register handshake's request and acknowledge, the AHB side's view of the core reset flag, and each engine's busy and done flags are single bits, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
