@@ -74,6 +74,7 @@ endif
 # crossings repaired, a second patch set applied after the station mask's, laid out anew with spare
 # islands in a build folder of its own
 RESET_CROSSING ?= 0
+export FLOW_RESET_CROSSING := $(RESET_CROSSING)
 FIX = reset_crossing
 FIX_DIR = build/$(FIX)
 FIX_SOURCES = $(FIX_DIR)/src

@@ -128,8 +128,12 @@ foreach net $trunk_nets {
 
 # Build the branches below the trunk one by one, each bounded in skew
 estimate_parasitics -placement
+set leaf_options {}
+if {[llength $clock_leaf_cells] > 0} {
+    set leaf_options [list -sink_clustering_buffer $clock_leaf_cells]
+}
 clock_tree_synthesis -clk_nets [lmap branch $branches { [lindex $branch 1] getName }] \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$leaf_options
 
 # Collect the sink pins below a net, through the buffers of the tree
 proc branch_sinks {net} {

@@ -19,6 +19,14 @@ set clock_cluster_size 8
 # jtag_tck trees. The branches are built one by one, so the clk trunk's padding evens them out after.
 set clock_max_skew 0.15
 
+# Clock tree: cells that drive the leaf clusters of the clk branches, in release 2.2 alone. Its first
+# run drove the lane leaves with buffers where release 2.1's tree had inverters, at about 13,000 um2
+# more cell area; the builder picks them itself elsewhere.
+set clock_leaf_cells {}
+if {[info exists env(FLOW_RESET_CROSSING)] && $env(FLOW_RESET_CROSSING) == 1} {
+    set clock_leaf_cells {sg13g2_inv_4 sg13g2_inv_8}
+}
+
 # Clock tree: slew aimed at the register clock pins at the slow corner, in ns; the libraries' own aim
 # of 92.5 ps built trees 13 to 15 cells deep with 3.0 ns of insertion delay, and 0.12 ns took them
 # to 10 to 12 cells and about 2.4 ns, inside sign-off's 150 ps at the typical corner
