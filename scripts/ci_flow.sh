@@ -5,16 +5,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Pin the threads of every layout run and of the equivalence check; the grade, 143 by default, picks
-# the build folder, and 160_spares builds release 2.1, the 160 MHz grade with spare islands
+# the build folder, 160_spares builds release 2.1, the 160 MHz grade with spare islands, and
+# reset_crossing builds release 2.2
 threads=4
 grade=${1:-143}
 spares=0
+reset_crossing=0
 case $grade in
     143) placed=build/flow/3_place ;;
     160) placed=build/grade_160/flow/3_place ;;
     160_spares) grade=160; spares=1; placed=build/grade_160_spares/flow/3_place ;;
-    *) echo "ci_flow: FAIL unknown grade $grade, use 143, 160 or 160_spares"; exit 1 ;;
+    reset_crossing) grade=160; spares=1; reset_crossing=1; placed=build/reset_crossing/flow/3_place ;;
+    *) echo "ci_flow: FAIL unknown grade $grade, use 143, 160, 160_spares or reset_crossing"; exit 1 ;;
 esac
+setting="GRADE=$grade SPARES=$spares RESET_CROSSING=$reset_crossing THREADS=$threads"
 
 # Run one part and report its time; stop at the first that fails
 run_part() {
@@ -30,18 +34,18 @@ run_part() {
 }
 
 # Build synthesis and layout through placement, each stage only if its inputs changed
-run_part "synthesis" make GRADE=$grade SPARES=$spares THREADS=$threads synth
-run_part "layout through placement" make GRADE=$grade SPARES=$spares THREADS=$threads place
+run_part "synthesis" make $setting synth
+run_part "layout through placement" make $setting place
 grep -E "^(worst slack|tns|place: functional|place: [0-9]+ cells)" $placed.log \
     || { echo "ci_flow: FAIL, no timing summary in $placed.log"; exit 1; }
 
 # Check constraints, endpoints, macros and supplies on the placed database, and see each check
 # fail on a fault planted in a copy
-run_part "layout checks" make GRADE=$grade SPARES=$spares THREADS=$threads $placed.checked
-run_part "layout checks with planted faults" make GRADE=$grade SPARES=$spares THREADS=$threads $placed.damage_checked
+run_part "layout checks" make $setting $placed.checked
+run_part "layout checks with planted faults" make $setting $placed.damage_checked
 
 # Prove the placed netlist, scan stitched, equal to the RTL
-run_part "equivalence" make GRADE=$grade SPARES=$spares THREADS=$threads $placed.equivalent
+run_part "equivalence" make $setting $placed.equivalent
 
 # Hold the placement and settings to the floorplan and scan targets
 run_part "floorplan check" scripts/check_floorplan $placed.def
