@@ -299,6 +299,8 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_QUEUE = $(SIGNOFF_CONFIGS:%=%:run) $(SIGNOFF_RELEASE:%=%:release)
 signoff: $(BASE_FLOW_DIR)/6_final.odb $(SIGNOFF_LAYOUTS) views
 	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, SIGNOFF_CONFIGS picks the configurations"; exit 1; fi
+	@for config in $(SIGNOFF_RELEASE); do case " $(SIGNOFF_CONFIGS) " in *" $$config "*) ;; \
+	    *) echo "signoff: $$config is in SIGNOFF_RELEASE but not in SIGNOFF_CONFIGS, whose recorded run its release run waits for"; exit 1 ;; esac; done
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@( for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: running $$check"; \
