@@ -266,3 +266,64 @@ The review also worked through the cost of an island, the power and IR drop
 of the spares (the spare flops' clock pins add about 0.3 mW against about
 250 mW) and a route of about eight repeater stages at 6.237 ns as a
 register-to-register path, and found them sound.
+
+
+Release 2.2 review
+==================
+
+Releases 1.1 to 2.1 let the assertion of the core reset reach the logic of
+another domain without a synchronizer in two places, RC-1 and RC-2, which a
+simulation with a model of the spread between registers showed after release
+2.1. The plan's section on release 2.2 was then reviewed by working cases
+through it, with the requirements and the plan alone. Six more faults were
+shown, and the plan and the interface specification carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - A core-domain write is taken, and ``rst_n`` falls 0.1 ns before the edge at which the request would rise. The AHB slave's request sees the flag clear and rises, while its state machine sees it set and ends the write with ERROR. Only the wait for the core clears the request, so it stays high, the core leaves reset not armed, and every later core-domain access waits with ``hreadyout`` low until an AHB reset. The same split at the completing edge gives a one-cycle ERROR.
+     - high
+     - The slave reads the flag only through two ``hclk`` flops, so its registers see one value.
+     - ``scripts/reset_crossings``: two copies of the register unit whose registers take the flag on either side of the edge, every subset of them, at the taking, launching and completing edges; its damaged run shows the hang and the one-cycle ERROR on release 2.1's RTL
+   * - RC-2
+     - After a passed run, the host scans the BIST registers while ``rst_n`` falls between the sampling of ``DONE`` and the capture. The core reset clears ``DONE`` and the status together, and the BIST register still sees the synchronized ``DONE`` at 1, so every lane captures ``DONE`` 1 with ``MACRO_DONE`` 0, a failing lane. A clear that meets the capture edge can show a failing lane as passing.
+     - high
+     - The engine's ``MACRO_DONE``, ``MACRO_FAIL`` and ``FAIL_ADDR`` flops take no reset and change only from a start to the edge that sets ``DONE``.
+     - The bench's ``bist`` run, six fall times of ``rst_n`` from before Select-DR to the capture edge; ``scripts/reset_crossings`` shows it failing on release 2.1's RTL
+   * - RC-3
+     - With the flag read through two flops, a write taken at the first or second edge after a 2 ns core reset raises its request after the core is already out of reset. The core serves it, and the slave then sees the flag and answers ERROR, so a register such as ``STATION_MASK`` changes under an ERROR response.
+     - high
+     - After its reset the core serves no request until it has seen the slave's view of the flag, brought into ``clk`` through two flops, set and then clear. The slave drops its request at the first edge that sees the flag and raises none while it is set.
+     - The bench's ``resets`` run, writes at edges 1 and 2 after a 2 ns core reset; ``scripts/reset_crossings`` on a copy whose core does not wait
+   * - RC-4
+     - The "Resets" rows gave the flag as set for edges 1 to 5 after ``rst_n`` rises, while a pulse shorter than two ``hclk`` periods leaves edges 1 and 2 after the rise, which are also edges 1 and 2 after the fall, seeing it clear.
+     - medium
+     - The rows give the short pulse's edges, and the access rows give ERROR for every core-domain access taken in the first five edges after the rise.
+     - The bench's ``resets`` run checks the edges of a long pulse (edges 2 and 3 after the fall, 5 and 6 after the rise); the short pulse's edges are not checked one by one
+   * - RC-5
+     - The plan's "Core reset alone" still said that a pending core access ends with ERROR, while the slave may now answer OKAY for an access that the core had answered before the reset.
+     - low
+     - The plan says so and points to the interface specification's "Resets".
+     - The bench's ``resets`` run accepts OKAY only with the value from before the reset and a data phase ended by edge 2 after the fall
+   * - RC-6
+     - A capture reads the ``DONE`` synchronizer's first flop at the rising ``jtag_tck`` edge after the Update-DR that starts a run. The engine's clear of ``DONE`` reaches that flop up to 31.2 ns after the update, so a ``jtag_tck`` at 10 MHz with a 30% duty cycle can capture the old ``DONE`` with the status just cleared.
+     - low
+     - The interface specification requires ``jtag_tck`` low for at least 40 ns of each cycle, and the plan derives it.
+     - Reasoning only; the bench's test clock is low for 50 ns
+   * - RC-7
+     - An AHB reset sets the acknowledge synchronizer at once, which feeds the flag's clear, so an ``hresetn`` fall that meets the flag's clearing edge decides whether it clears there.
+     - low
+     - The plan's table of reset crossings lists it, and the flag is read only through its two flops, so the outcome is one of the two edges. The interface specification states the AHB reset case for a flag that is set when ``hresetn`` falls with setup to that edge.
+     - The bench's ``resets`` run, STATUS at edges 1, 3 and 5 after ``hresetn`` rises with the flag set
+   * - RC-8
+     - The flag's two ``hclk`` flops have no reset. If ``hclk`` starts only when ``hresetn`` is released at power-up, a ``STATUS`` read at the first edge returns an unknown value.
+     - low
+     - The interface specification requires ``hclk`` to run for at least two cycles with ``rst_n`` low before ``hresetn`` is released, and the integration notes' bring-up does so.
+     - ``scripts/reset_states``, whose power-up reset runs the clocks with the resets low

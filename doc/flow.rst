@@ -5,10 +5,11 @@ Muon segment refit block: flow guide
 ``muon_refit`` is built flat, from the RTL to a GDS that the sign-off
 command judges, by the ``Makefile`` at the root of the checkout. Synthesis
 writes one netlist, and seven layout stages follow, each of which turns the
-database of the stage before into its own. Release 1.2 is a functional ECO
-on the final layout of release 1.1 and has stages of its own. Release 2.0,
-the 160 MHz grade, is laid out by the same stages with one more, chosen by a
-grade setting. Run every command below from the root of the checkout.
+database of the stage before into its own. Release 1.2 was a functional
+ECO on the final layout of release 1.1. Release 2.0, the 160 MHz grade, is
+laid out by the same stages with one more, chosen by a grade setting, and
+releases 2.1 and 2.2 are settings of their own on the grade. Run every
+command below from the root of the checkout.
 
 
 Building the block
@@ -60,19 +61,20 @@ Command                    Result
                            GRADE=160 final``
 ``make grade_160_spares``  Release 2.1's final layout, the grade with spare
                            islands, as ``make GRADE=160 SPARES=1 final``
+``make reset_crossing``    Release 2.2's final layout, as ``make GRADE=160
+                           SPARES=1 RESET_CROSSING=1 final``
 ``make views``             The hand-off views of release 1.1 in
-                           ``build/views/``, of the ECO in
-                           ``build/station_mask/views/`` and of the 160 MHz
-                           grade in ``build/grade_160/views/``, each read
-                           back, and the abstracts of the ECO and the grade
-                           compared with release 1.1's
+                           ``build/views/`` and of each configuration in
+                           ``SIGNOFF_CONFIGS`` in its own folder, each read
+                           back, and each abstract compared with release
+                           1.1's
 ``make handoff``           The views and the IR report of each set's last
                            sign-off run
-``make signoff``           Everything above from a clean checkout, then the
-                           whole sign-off runs of release 2.1, the 160 MHz
-                           grade, release 1.1 and the ECO, two side by
-                           side, and the project's own checks on the four
-                           final layouts
+``make signoff``           Release 1.1's final layout, the final layout and
+                           views of each configuration in
+                           ``SIGNOFF_CONFIGS``, then their whole sign-off
+                           runs, two side by side, and the project's own
+                           checks on their final layouts
 ``make layout_image``      ``doc/images/placed.png``
 ``make routed_image``      ``doc/images/routed.png``
 =========================  ===================================================
@@ -80,7 +82,8 @@ Command                    Result
 The flow's own reports are checkpoints and not specification targets.
 Release 1.1's final stage gave +0.378 ns setup and +0.102 ns hold in its own
 timing, with one gcell edge of global routing overflow and no router
-violation, and the ECO's final stage gave +0.377 ns and +0.103 ns.
+violation, and the final stage of release 1.2's ECO gave +0.377 ns
+and +0.103 ns.
 
 
 Checking the placed design
@@ -97,6 +100,52 @@ pass there only if every fault fails. CI runs the same checks after it has
 built the flow through placement.
 
 
+Continuous integration
+======================
+
+``scripts/ci`` runs on every landing and logs each step in ``build/ci/``. It
+first applies both patch sets, because the 160 MHz grade builds on the
+station mask's sources and release 2.2 on both. The two function checks of
+release 1.1 and release 2.2 run beside the other steps, which run one after
+another:
+
+============================  ================================================
+Step                          Content
+============================  ================================================
+``sources``                   ``make eco_sources fix_sources``
+``function``                  ``signoff run signoff/muon_refit.toml --only
+                              lock,design,bench,coverage,mutants``
+``function_reset_crossing``   The same checks of
+                              ``signoff/muon_refit_reset_crossing.toml``
+``flow``                      ``scripts/ci_flow.sh 143``: release 1.1's
+                              synthesis and layout through placement, and the
+                              checks of "Checking the placed design"
+``flow_160``                  ``scripts/ci_flow.sh 160``: the same for the
+                              160 MHz grade in ``build/grade_160/``, proved
+                              against the station mask's RTL
+``flow_reset_crossing``       ``scripts/ci_flow.sh reset_crossing``: the same
+                              for release 2.2 in ``build/reset_crossing/``,
+                              and the spare check with its damaged copies on
+                              the placed DEF
+``reset_crossings``           ``scripts/reset_crossings`` (see "Own checks")
+``reset_crossings_damage``    ``scripts/reset_crossings --damage``
+``early``                     ``signoff run signoff/muon_refit.toml --early``
+                              on ``build/flow/3_place.def``
+``early_160``                 ``signoff run signoff/muon_refit_160.toml
+                              --early`` on ``build/grade_160/flow/3_place.def``
+``early_reset_crossing``      ``signoff run
+                              signoff/muon_refit_reset_crossing.toml --early``
+                              on ``build/reset_crossing/flow/3_place.def``
+``function_160``              ``signoff run signoff/muon_refit_160.toml --only
+                              lock,design,bench``, with the bench at 6.237 ns
+============================  ================================================
+
+In CI the floorplan check holds every placement within three points of 53%.
+The 160 MHz grade's band (``--utilization-band 52.5 53.5``) applies to its
+final layouts alone. Release 2.1's placement is not built in CI, but
+``scripts/ci_flow.sh 160_spares`` runs the same checks on it.
+
+
 Sign-off
 ========
 
@@ -104,37 +153,45 @@ The installed command ``signoff`` judges what the flow has built, and its
 verdict ``SIGNOFF PASS`` is the only sign-off. Each release has a
 configuration of its own in ``signoff/``:
 
-========================================  =====================  ==============================================
-Configuration                             Release                Reports in
-========================================  =====================  ==============================================
-``signoff/muon_refit.toml``               1.1                    ``build/signoff/muon_refit/``
-``signoff/muon_refit_station_mask.toml``  1.2, the ECO           ``build/signoff/muon_refit_station_mask/``
-``signoff/muon_refit_160.toml``           2.0, 160 MHz grade     ``build/signoff/muon_refit_160/``
-``signoff/muon_refit_160_spares.toml``    2.1, spare islands     ``build/signoff/muon_refit_160_spares/``
-========================================  =====================  ==============================================
+==========================================  =====================  ================================================
+Configuration                               Release                Reports in
+==========================================  =====================  ================================================
+``signoff/muon_refit.toml``                 1.1                    ``build/signoff/muon_refit/``
+``signoff/muon_refit_160.toml``             2.0, 160 MHz grade     ``build/signoff/muon_refit_160/``
+``signoff/muon_refit_160_spares.toml``      2.1, spare islands     ``build/signoff/muon_refit_160_spares/``
+``signoff/muon_refit_reset_crossing.toml``  2.2, reset crossings   ``build/signoff/muon_refit_reset_crossing/``
+==========================================  =====================  ================================================
 
 The first judges ``build/synth/muon_refit.v`` and ``build/flow/6_final.def``
-and ``.gds``. The second judges the patched RTL's own synthesis and the
-ECO's final layout in ``build/station_mask/``, with the same limits, a
-``[frozen]`` table that holds the ECO to the outline, pins, placement and
-clock tree of release 1.1's final layout, and goals of its own for what the
-ECO may disturb. The third is described in "The 160 MHz grade", and the
-fourth in "Release 2.1: spare islands".
+and ``.gds``. The second is described in "The 160 MHz grade", the third in
+"Release 2.1: spare islands" and the fourth in "Release 2.2: reset
+crossings". Release 1.2's configuration is described in "Release 1.2:
+station mask ECO".
 
-``make signoff`` builds every stage, the ECO, the grade, release 2.1 and the
-views, then runs the four configurations, release 2.1 and the grade first,
-at most ``SIGNOFF_SLOTS`` (2) of them side by side, the next starting when
-one ends. The project's own checks on the four final layouts run one after
-another alongside.
+``make signoff`` takes the configurations in ``SIGNOFF_CONFIGS``, by default
+release 2.2's alone. You can name any of the four, in the order in which
+they should start::
+
+    make signoff SIGNOFF_CONFIGS="signoff/muon_refit_reset_crossing.toml signoff/muon_refit.toml"
+
+The target always builds release 1.1's final layout, because the other
+configurations freeze its outline and pins. It builds the final layout of
+each configuration named and the views, then runs the configurations, at
+most ``SIGNOFF_SLOTS`` (2) of them side by side, the next starting when one
+ends. The project's own checks on their final layouts run one after another
+alongside.
 ``SIGNOFF_OPTIONS`` passes options such as ``--record -j 6`` to every run.
 ``SIGNOFF_RELEASE`` names configurations to run again at the release bars
 (``--release``, with ``SIGNOFF_OPTIONS`` less ``--record``) once their
 recorded run has passed, in a folder of their own such as
-``build/signoff/muon_refit_160_release/``; the command refuses ``--release``
+``build/signoff/muon_refit_160_release/``. The command refuses ``--release``
 and ``--record`` in one run, and the release bars compare the figures with
-the record. The logs are in ``build/signoff_logs/``. The target runs every
-check even when one fails, lists those that failed, and fails if any did.
-The release 2.1 closing run was::
+the record. Because a release run waits for its recorded run, a
+configuration in ``SIGNOFF_RELEASE`` must be in ``SIGNOFF_CONFIGS`` too.
+The logs are in ``build/signoff_logs/``. The target runs every check even
+when one fails, lists those that failed, and fails if any did.
+The release 2.1 closing run, when ``make signoff`` ran the configurations of
+releases 2.1, 2.0, 1.1 and 1.2, was::
 
     make signoff SIGNOFF_OPTIONS="--record -j 6" SIGNOFF_RELEASE=signoff/muon_refit_160_spares.toml
 
@@ -152,10 +209,10 @@ In release 2.1's closing run a third run at ``-j 4`` took free memory under
 The DRC sets the length of a run. On the machine of release 2.1's closing
 run, the DRC of a 160 MHz layout took about 85 minutes, most of it in one
 single-threaded job of the kit's extra rules, against 24 minutes in release
-2.0's closing run. With four configurations and a release run, ``make
-signoff`` then takes over four hours, so start it early.
-Run ``make signoff`` without ``GRADE``, since it covers every grade and
-refuses ``GRADE=160``.
+2.0's closing run. With several 160 MHz configurations and a release run,
+``make signoff`` then takes hours, so start it early.
+Run ``make signoff`` without ``GRADE``, since ``SIGNOFF_CONFIGS`` picks the
+configurations and the target refuses ``GRADE=160``.
 
 While you work, run a part of the sign-off with ``--only`` and a folder of
 its own, because every run empties its folder first::
@@ -171,10 +228,10 @@ instead of ``SIGNOFF PASS``.
 Own checks
 ==========
 
-``make signoff`` runs these scripts on the four final layouts, release
-1.1's, the ECO's, the 160 MHz grade's and release 2.1's, alongside the
-sign-off runs (``address_hold`` on all but release 1.1's, ``spare_islands``
-on release 2.1's alone), and ``make views`` runs
+``make signoff`` runs these scripts on the final layout of each
+configuration that it takes, alongside the sign-off runs. ``address_hold``
+runs on the 160 MHz layouts, ``spare_islands`` on those of releases 2.1 and
+2.2, and ``reset_crossings`` for release 2.2 alone. ``make views`` runs
 ``compare_lef``. Each also runs with ``--damage`` on a copy or in a run with
 planted faults, and passes there only if it catches every one.
 
@@ -194,26 +251,34 @@ Script                         Check
                                registers of each clock, on its own extraction.
                                It stops if a driver with wires has no
                                parasitics.
-``scripts/address_hold``       Review case ER-1 on the ECO's netlist and the
-                               patched RTL. A core reset in mid-traffic with a
-                               station masked must leave both fit macros'
-                               address pins still from the fall of ``rst_n``
-                               to the next ``clk`` edge while the read is
-                               enabled.
-``scripts/spare_islands``      The spare islands of release 2.1: each
+``scripts/address_hold``       Review case ER-1 on a 160 MHz final netlist
+                               and the RTL with the station mask. A core
+                               reset in mid-traffic with a station masked
+                               must leave both fit macros' address pins still
+                               from the fall of ``rst_n`` to the next ``clk``
+                               edge while the read is enabled.
+``scripts/spare_islands``      The spare islands of releases 2.1 and 2.2: each
                                island's mix, the reach round macros, the
                                tie-offs, the spare flops' clocks and scan,
                                their places, and the spare area
-``scripts/compare_lef``        The abstract of the ECO, and that of the
-                               160 MHz grade, equals release 1.1's, statement
-                               by statement
+``scripts/reset_crossings``    Runs the flag testbench
+                               (``eco/reset_crossing/core_reset_flag_tb.sv``)
+                               and the bench's bist run on release 2.2's
+                               sources. The flag testbench holds two copies
+                               of the register unit, whose slave registers
+                               take the core reset flag's set on either side
+                               of an ``hclk`` edge. With ``--damage`` it runs
+                               both on release 2.1's RTL, and the resets run
+                               on a copy of release 2.2's RTL whose core does
+                               not wait for the flag, and passes only if each
+                               fails for its own reason.
+``scripts/compare_lef``        The abstract of each 160 MHz layout equals
+                               release 1.1's, statement by statement
 =============================  ================================================
 
 ``make signoff`` calls them on release 1.1's layout as follows, on the
-grade's as "The 160 MHz grade" shows, and on the ECO's with
-``build/station_mask/flow/6_final``, ``--design
-eco/station_mask/design.json`` and work folders in
-``build/station_mask/checks/``::
+grade's as "The 160 MHz grade" shows, and on those of releases 2.1 and 2.2
+as their own sections show::
 
     scripts/scan_shift --out build/checks/scan_shift build/flow/6_final.v
     scripts/scan_shift --damage --out build/checks/scan_shift_damage build/flow/6_final.v
@@ -242,50 +307,31 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of the final layout to ``build/views/`` and
-reads each back, and does the same for the ECO's and the grade's final
-layouts in their own folders. The GDS is read in KLayout, the abstract and
-the three corner models with each mode's constraints in static timing, and
-the models alone with planted faults. ``make handoff`` adds the IR report of the
-sign-off run that judged the GDS. Nothing built is committed. The files, the
-pins and taps, the clocks' insertion delays at each corner, and what the
-timing models leave out are given in the integration notes, "Timing models
-and hand-off files".
+reads each back, and does the same for the final layout of each
+configuration in ``SIGNOFF_CONFIGS``, in its own folder. The GDS is read in
+KLayout, the abstract and the three corner models with each mode's
+constraints in static timing, and the models alone with planted faults.
+``make handoff`` adds the IR report of the sign-off run that judged the GDS.
+Nothing built is committed. The files, the pins and taps, the clocks'
+insertion delays at each corner, and what the timing models leave out are
+given in the integration notes, "Timing models and hand-off files".
 
 
 Release 1.2: station mask ECO
 =============================
 
-The ECO leaves the RTL and the flow scripts of release 1.1 as they are, so
-make still rebuilds release 1.1's final database. The changes to the RTL,
-the model and the bench are a patch set in ``eco/station_mask/``, which make
-applies to copies, and the ECO's stages edit a copy of release 1.1's final
-layout.
+Release 1.2 added a ``STATION_MASK`` register to each lane as a functional
+ECO on release 1.1's final layout, and left the RTL and flow scripts of
+release 1.1 as they are. Its changes to the RTL, the model and the bench
+are a patch set in ``eco/station_mask/``. ``make eco_sources`` applies it to
+copies in ``build/station_mask/src/``, on which the 160 MHz grade builds.
 
-==========================  ==================================================
-Command                     Result
-==========================  ==================================================
-``make eco_sources``        The patch set applied to copies of the RTL, the
-                            model and the bench in ``build/station_mask/src``
-``make eco_synth``          The patched RTL synthesized on its own, in
-                            ``build/station_mask/synth/``, as the reference
-                            of equivalence
-``make eco_edit``           ``eco/station_mask/edit.tcl`` on
-                            ``build/flow/6_final.odb``, giving
-                            ``build/station_mask/flow/1_edit.odb``
-``make eco_repair``         ``eco/station_mask/repair.tcl``, giving
-                            ``build/station_mask/flow/2_repair.odb``
-``make eco_final``          The flow's own final stage on the repaired
-                            database, giving
-                            ``build/station_mask/flow/6_final.def``, ``.v``
-                            and ``.gds``
-``make eco_equivalence``    The proof of the ECO's netlist against the patched
-                            RTL, in two steps through the patched RTL's own
-                            synthesis
-==========================  ==================================================
-
-Note that ``make eco_final`` alone neither applies the patch set nor
-synthesizes the patched RTL. ``make eco_equivalence`` and ``make signoff``
-build both.
+The ECO's own stages, its views, its own checks and its sign-off
+(``signoff/muon_refit_station_mask.toml``) are no longer part of the build
+or of CI. Their scripts stay in ``eco/station_mask/`` (``edit.tcl``,
+``repair.tcl`` and ``eco_steps.tcl``). To rebuild or sign off the ECO, use
+the ``Makefile`` and the make include of commit ``2d0cf0e``, with which they
+run.
 
 
 Build folders
@@ -303,14 +349,9 @@ Folder                              Content
 ``build/views/``                    Release 1.1's hand-off set
 ``build/checks/``                   Work folders of the own checks on
                                     release 1.1
-``build/station_mask/src/``         The patched copies of the RTL, model and
-                                    bench, which the 160 MHz grade also
-                                    synthesizes
-``build/station_mask/synth/``       The patched RTL's synthesis
-``build/station_mask/flow/``        The ECO's stage databases and final
-                                    layout
-``build/station_mask/views/``       Release 1.2's hand-off set
-``build/station_mask/checks/``      Work folders of the own checks on the ECO
+``build/station_mask/src/``         The copies of the RTL, model and bench
+                                    with the station mask's patch set, which
+                                    the 160 MHz grade synthesizes
 ``build/grade_160/synth/``          The 160 MHz grade's netlist and synthesis
                                     records
 ``build/grade_160/flow/``           The grade's stage databases, the clock
@@ -322,6 +363,12 @@ Folder                              Content
 ``build/grade_160_spares/``         Release 2.1's stage databases, final
                                     layout, hand-off set and own checks, in
                                     ``flow/``, ``views/`` and ``checks/``
+``build/reset_crossing/``           Release 2.2's sources with both patch
+                                    sets in ``src/``, its synthesis in
+                                    ``synth/``, stage databases and final
+                                    layout in ``flow/``, hand-off set in
+                                    ``views/`` and ``views_work/``, and own
+                                    checks in ``checks/``
 ``build/signoff/``                  One folder for each sign-off
                                     configuration, with its report
 ``build/signoff_logs/``             The logs of ``make signoff``'s runs
@@ -336,12 +383,12 @@ The project needs the installed sign-off command ``signoff`` and the tools
 for synthesis, layout, simulation and equivalence checking. Synthesis builds
 the netlist, the layout tool runs every stage from the floorplan to the
 final one and builds the hand-off views, the simulator runs the scan shift,
-reset-state and address-hold checks, and the equivalence checker proves the
-netlists against the RTL. Everything that names those four tools stands in
-``tools/``, and the notes there ("Tools") give their versions and the tool
-of each step. OpenROAD draws the layout pictures and measures the clock
-trees, KLayout merges the GDS, and Verilator runs the testbench inside
-sign-off.
+reset-state, address-hold and reset crossing checks, and the equivalence
+checker proves the netlists against the RTL. Everything that names those
+four tools stands in ``tools/``, and the notes there ("Tools") give their
+versions and the tool of each step. OpenROAD draws the layout pictures and
+measures the clock trees, KLayout merges the GDS, and Verilator runs the
+testbench inside sign-off.
 
 
 Known from release 1.1
@@ -373,11 +420,12 @@ The 160 MHz grade
 The 160 MHz grade runs ``clk`` at 6.237 ns in func and mbist. It is laid out
 anew from synthesis of release 1.2's sources, by the same stages and one
 more. The make setting ``GRADE`` chooses the grade. The default,
-``GRADE=143``, builds releases 1.1 and 1.2 in ``build/`` as before, and
-``GRADE=160`` builds the grade in ``build/grade_160/`` with its design file
-``grade_160/design.json`` and its mode files in ``grade_160/constraints/``.
-make passes the setting on to the layout scripts, whose own default is 143.
-Either of these commands builds the grade's final layout::
+``GRADE=143``, builds release 1.1 in ``build/synth/`` and ``build/flow/``,
+and ``GRADE=160`` builds the grade in ``build/grade_160/`` with its design
+file ``grade_160/design.json`` and its mode files in
+``grade_160/constraints/``. make passes the setting on to the layout
+scripts, whose own default is 143. Either of these commands builds the
+grade's final layout::
 
     make GRADE=160 final
     make grade_160
@@ -443,8 +491,8 @@ folder of its own::
 
     signoff run signoff/muon_refit_160.toml --only lock,design,bench --out build/signoff_bench_160
 
-``make signoff`` runs these checks on the grade's final layout alongside the
-sign-off runs::
+When ``SIGNOFF_CONFIGS`` names the grade's configuration, ``make signoff``
+runs these checks on the grade's final layout alongside the sign-off runs::
 
     scripts/scan_shift --out build/grade_160/checks/scan_shift build/grade_160/flow/6_final.v
     scripts/scan_shift --damage --out build/grade_160/checks/scan_shift_damage build/grade_160/flow/6_final.v
@@ -466,56 +514,34 @@ layout's utilization within that band, instead of within three points of
 53%. With ``--macro-lead 0.2 0.3`` the clock tree report fails a macro whose
 lead at the slow corner lies outside that range or whose two clock pins are
 on two nets, and its damaged run moves one macro's ``A_BIST_CLK`` to another
-leaf.
-The run at the fast corner measures the trees and lists the leads without
-judging them: the lead is bounded at the slow corner, where the read is
-timed, and at the fast corner the hold of the macros' outputs is sign-off's
-(plan, "Macro clocks"; review case GR-1). The last run slows a leaf of
-``clk`` and must fail on its skew, as on release 1.1. Each table gives the
-judged skew over registers and macro clock pins, and beside it
+leaf. The run at the fast corner measures the trees and lists the leads
+without judging them: the lead is bounded at the slow corner, where the read
+is timed, and at the fast corner the hold of the macros' outputs is
+sign-off's (plan, "Macro clocks"; review case GR-1). The last run slows a
+leaf of ``clk`` and must fail on its skew, as on release 1.1. Each table
+gives the judged skew over registers and macro clock pins, and beside it
 ``reg_skew``, over the registers alone, since the grade's macro clocks are
 early on purpose. ``scripts/address_hold`` (review case ER-1) runs on the
-grade's final netlist as on the ECO's, since the grade has the station mask;
-its bench runs at its own 7.0 ns period, a constant of the locked bench, and
-every reset point it tries (0.1 to 5.5 ns before an edge) also lies inside
-a cycle of 6.237 ns.
+grade's final netlist as it did on the ECO's, since the grade has the
+station mask; its bench runs at its own 7.0 ns period, a constant of the
+locked bench, and every reset point it tries (0.1 to 5.5 ns before an edge)
+also lies inside a cycle of 6.237 ns.
 
 Views, hand-off and CI
 ----------------------
 
-``make views`` builds the grade's hand-off set in ``build/grade_160/views/``
-as it builds release 1.1's, with the timing models made from the grade's
-func constraints, and reads each view back. It then compares the grade's LEF
-with release 1.1's, statement by statement, and a damaged copy, which must
+With ``signoff/muon_refit_160.toml`` in ``SIGNOFF_CONFIGS``, ``make views``
+builds the grade's hand-off set in ``build/grade_160/views/`` as it builds
+release 1.1's, with the timing models made from the grade's func
+constraints, and reads each view back. It then compares the grade's LEF with
+release 1.1's, statement by statement, and a damaged copy, which must
 differ. ``make handoff`` adds the IR report of
 ``build/signoff/muon_refit_160/`` once that run is seen to have judged the
 grade's GDS.
 
-``scripts/ci`` applies the patch set first (``make eco_sources``), since the
-ECO and the grade read the same patched copies. Beside release 1.1's and the
-ECO's steps, it runs three for the grade:
-
-================  ============================================================
-Step              Content
-================  ============================================================
-``flow_160``      ``scripts/ci_flow.sh 160``: synthesis and layout through
-                  placement in ``build/grade_160/``, the checks of the placed
-                  database and their planted faults, the proof of the placed
-                  netlist against the patched RTL, and the floorplan check
-                  with its damaged copy
-``early_160``     ``signoff run signoff/muon_refit_160.toml --early`` on
-                  ``build/grade_160/flow/3_place.def``
-``function_160``  ``signoff run signoff/muon_refit_160.toml --only
-                  lock,design,bench``, with the bench at 6.237 ns
-================  ============================================================
-
-A fourth step, ``flow_160_spares``, runs ``scripts/ci_flow.sh 160_spares``:
-release 2.1's layout through placement in ``build/grade_160_spares/``, the
-same checks and proof as for the grade, and the spare check with its damaged
-copies on the placed DEF.
-
-In CI the floorplan check holds the grade's placement within three points of
-53%, as it holds release 1.1's. The band applies to the final layout alone.
+CI builds the grade through placement, runs the early check on its placed
+DEF and checks its lock, design file and bench at 6.237 ns ("Continuous
+integration").
 
 Pending rows
 ------------
@@ -533,7 +559,7 @@ Release 2.1 is the 160 MHz grade with islands of spare cells for fixes in
 metal alone (plan, "Release 2.1: spare islands"). The make setting
 ``SPARES=1``, given with ``GRADE=160``, builds it from the grade's synthesis
 in ``build/grade_160_spares/``. With ``SPARES=0``, the default, the flow
-builds releases 1.1, 1.2 and 2.0 to their final DEFs. Either of these
+builds releases 1.1 and 2.0 to their final DEFs. Either of these
 commands builds release 2.1's final layout::
 
     make GRADE=160 SPARES=1 final
@@ -555,10 +581,10 @@ Routing             Repairs hold only at the ends that miss the margin.
 ==================  ==========================================================
 
 ``signoff/muon_refit_160_spares.toml`` judges release 2.1's final layout with
-the grade's synthesis, design file and limits. ``make signoff`` runs it
-first, and runs the grade's own checks on release 2.1's final layout, with
-its folders in ``build/grade_160_spares/checks/``, together with the spare
-check::
+the grade's synthesis, design file and limits. When ``SIGNOFF_CONFIGS``
+names it, ``make signoff`` runs the grade's own checks on release 2.1's
+final layout, with its folders in ``build/grade_160_spares/checks/``,
+together with the spare check::
 
     scripts/spare_islands --placed build/grade_160_spares/flow/3_place.def build/grade_160_spares/flow/6_final.def
     scripts/spare_islands --damage --work build/grade_160_spares/checks/spare_islands_damage build/grade_160_spares/flow/6_final.def
@@ -577,7 +603,50 @@ copy must fail for that cause. ``scripts/scan_shift`` and
 flops with their scan input and enable tied low and their output open, and
 fail any other flop that is off the chains.
 
-``make views`` builds release 2.1's hand-off set in
-``build/grade_160_spares/views/`` and compares its LEF with release 1.1's as
-for the grade. ``make GRADE=160 SPARES=1 routed_image`` draws
-``doc/images/routed_160_spares.png`` with the spare cells marked.
+With release 2.1's configuration in ``SIGNOFF_CONFIGS``, ``make views``
+builds its hand-off set in ``build/grade_160_spares/views/`` and compares
+its LEF with release 1.1's as for the grade. ``make GRADE=160 SPARES=1
+routed_image`` draws ``doc/images/routed_160_spares.png`` with the spare
+cells marked.
+
+
+Release 2.2: reset crossings
+============================
+
+Release 2.2 is release 2.1 with the core reset crossings repaired (plan,
+"Release 2.2: reset crossings"). The make setting ``RESET_CROSSING=1``,
+given with ``GRADE=160 SPARES=1``, builds it in ``build/reset_crossing/``.
+``make fix_sources`` applies the station mask's patch set and then the
+patch set ``eco/reset_crossing/*.patch`` to copies of the RTL, the model and
+the bench in ``build/reset_crossing/src/``, and make runs it before
+synthesis. Synthesis writes to ``build/reset_crossing/synth/`` and the
+layout stages to ``build/reset_crossing/flow/``. Either of these commands
+builds release 2.2's final layout::
+
+    make GRADE=160 SPARES=1 RESET_CROSSING=1 final
+    make reset_crossing
+
+The flow differs from release 2.1's in one point. The clock tree stage
+drives the leaf clusters of the ``clk`` branches with ``sg13g2_inv_4`` and
+``sg13g2_inv_8``, which ``flow/settings_route.tcl`` names in
+``clock_leaf_cells`` and ``flow/cts.tcl`` passes to the tree builder. The
+plan gives the reason in "Release 2.2: reset crossings".
+
+``signoff/muon_refit_reset_crossing.toml`` judges release 2.2's synthesis
+and final layout with its design file ``eco/reset_crossing/design.json`` and
+the grade's limits, and freezes release 1.1's outline and pins as the
+grade's configuration does. It is the default of ``SIGNOFF_CONFIGS``.
+``make signoff`` runs release 2.1's own checks on release 2.2's final
+layout, with that design file and work folders in
+``build/reset_crossing/checks/``, and adds the reset crossing check::
+
+    scripts/reset_crossings --out build/reset_crossing/checks/reset_crossings
+    scripts/reset_crossings --damage --out build/reset_crossing/checks/reset_crossings_damage
+
+``make views`` builds release 2.2's hand-off set in
+``build/reset_crossing/views/``, with its work files in
+``build/reset_crossing/views_work/``, and compares its LEF with release
+1.1's as for the grade. CI builds release 2.2 through placement with the
+spare check, runs the early check on its placed DEF, checks its lock,
+design file, bench, coverage and mutants, and runs the reset crossing check
+("Continuous integration").

@@ -298,14 +298,18 @@ Reset              Clock         Assertion and release
 
 After a core reset every lane is held with ``TABLES_INVALID`` set, and AHB
 accesses to the core domain end with ERROR while ``STATUS.CORE_RESET`` reads
-1. To bring the block up, start the clocks, release the three resets, wait for
+1. To bring the block up, start the clocks, run ``hclk`` for at least two
+cycles with ``rst_n`` low, release the three resets, wait for
 ``CORE_RESET`` to read 0, load each lane's tables, write ``0x3`` and then
 ``0x0`` to its ``LANE_CTRL``, and set ``SECTOR``, ``BEAMSPOT`` and ``LEVER``.
 The SRAM contents survive every reset. What each reset does alone is given in
 the design plan, "Clocks, resets and modes", and the interface specification,
-"Resets" and "When requests meet". An AHB reset leaves the core reset flag as
-it is, and the flag still reads 1 for the first three ``hclk`` edges after
-either reset ends.
+"Resets" and "When requests meet". The AHB slave sees the core reset flag
+through two ``hclk`` flops. ``CORE_RESET`` therefore reads 1 from the third
+``hclk`` edge after ``rst_n`` falls, so wait three ``hclk`` cycles after a
+core reset starts before you poll it. An AHB reset leaves the flag as it is,
+and the flag still reads 1 for the first five ``hclk`` edges after either
+reset ends.
 
 
 Modes
@@ -395,6 +399,8 @@ To test every macro of the three lanes:
    lane 0's bits 0 to 27, and come out in the same order.
 #. Wait at least 2,600 ``clk`` cycles (about 18 us), then scan the same 87
    bits again, with ``RUN`` still 1, until ``DONE`` reads 1 in every lane.
+   A lane whose ``BUSY`` and ``DONE`` both read 0 has not started: write
+   ``RUN`` 0 and then 1 for it.
 #. A lane passes when ``DONE`` is 1, ``MACRO_DONE`` equals ``MASK`` and
    ``MACRO_FAIL`` is 0. Bits 27:10 read 0 while ``DONE`` is 0.
 #. Write ``RUN`` 0 before the next run, since only a rising ``RUN`` starts one.

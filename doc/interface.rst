@@ -91,7 +91,8 @@ JTAG (north)
 ================  =========  =====  =======================================
 Port              Direction  Width  Description
 ================  =========  =====  =======================================
-``jtag_tck``      in         1      Test clock, 100 ns or slower
+``jtag_tck``      in         1      Test clock, 100 ns or slower, low
+                                    for at least 40 ns of each cycle
 ``jtag_tms``      in         1      Test mode select
 ``jtag_tdi``      in         1      Test data in, sampled on the rising
                                     edge of ``jtag_tck``
@@ -135,9 +136,7 @@ Every transfer below ends with ERROR and changes nothing:
 * ``hsize`` other than 32 bits, or ``haddr[1:0]`` not 0.
 * An address that the map below does not name.
 * A write to a read-only register (``ID``, ``STATUS``).
-* A core-domain or table access while the core reset flag is set (from the
-  assertion of ``rst_n`` until the core is out of reset and the handshake has
-  settled).
+* A core-domain or table access while the core reset flag is set ("Resets").
 * A table access to a lane that is not held, or whose BIST engine is
   starting or busy.
 * A ``LANE_CTRL`` write that ``LANE_CTRL`` below refuses.
@@ -198,11 +197,13 @@ Address                 Register          Clock  Access
 
 ``SECTOR``
     Bits 5:0, the sector number put into the lane's results; reset `L`.
+    Bits 31:6 read 0 and are ignored on write.
 
 ``DROP_COUNT``
     Bits 15:0, candidates dropped while the lane was held; it stops at
     ``0xFFFF``. Reset 0. A write of any value clears it. A drop in the
-    cycle of the clear counts, so the register then reads 1.
+    cycle of the clear counts, so the register then reads 1. Bits 31:16
+    read 0.
 
 ``STATION_MASK``
     ======  ===========================================  =====  ======
@@ -228,7 +229,7 @@ Address                 Register          Clock  Access
 
 ``LEVER``
     Bits 7:0, the lever arm of station `s`, unsigned; reset 0. Shared by
-    the lanes.
+    the lanes. Bits 31:8 read 0 and are ignored on write.
 
 ``SECTOR`` and ``LEVER`` take effect at a ``clk`` edge. A candidate in flight
 at that edge may carry either value of each register, so change them while
@@ -312,6 +313,7 @@ between the SIB's input and the SIB bit. With every SIB closed the path is 3
 bits long, and the first bit shifted out is SIB 2's. A SIB captures its own
 state, and its update in Update-DR opens or closes it from the next
 Capture-DR on. Test-Logic-Reset and ``jtag_trst_n`` close every SIB.
+Loading another instruction leaves the SIBs and the control bits as they are.
 
 BIST register
 -------------
@@ -327,17 +329,21 @@ Bits     Field             Description
 =======  ================  ======================================================
 0        ``RUN``           Control. A rise starts a run; a fall stops one
 2:1      ``BACKGROUND``    Control. Background pattern (design plan, "Memory
-                           BIST")
-7:3      ``MASK``          Control. Bit ``3+k`` tests macro `k`
+                           BIST"). Taken when a run starts.
+7:3      ``MASK``          Control. Bit ``3+k`` tests macro `k`. Taken when a
+                           run starts.
 8        ``BUSY``          Status. A run is in progress
-9        ``DONE``          Status. The last run ended without a stop
+9        ``DONE``          Status. The last run ended without a stop. A core
+                           reset clears it.
 14:10    ``MACRO_DONE``    Status. Macro `k` was tested in the last run
 19:15    ``MACRO_FAIL``    Status. Macro `k` failed a read
 27:20    ``FAIL_ADDR``     Status. Address of the first failing read
 =======  ================  ======================================================
 
-Bits 27:10 read 0 unless ``DONE`` reads 1. Test-Logic-Reset and
-``jtag_trst_n`` clear the control bits.
+Bits 27:10 read 0 unless ``DONE`` reads 1. A core reset leaves them as the
+last run set them, so a capture that still reads ``DONE`` at 1 just after a
+core reset shows that run's status. Test-Logic-Reset and ``jtag_trst_n``
+clear the control bits.
 
 
 Resets
@@ -345,42 +351,60 @@ Resets
 
 Each reset acts on its own domain, and the design plan gives what each one
 leaves running. Two parts of the AHB slave follow the core. The acknowledge
-synchronizer is a pair of ``hclk`` flops that bring in the core's acknowledge,
-and the core reset flag is the bit that ``STATUS.CORE_RESET`` shows. While the
-flag is set, every core-domain or table access ends with ERROR. A transfer is
-taken at the rising edge of ``hclk`` that samples its address phase.
+synchronizer is a pair of ``hclk`` flops that bring in the core's
+acknowledge. The core reset flag is set by ``rst_n`` at once, however short
+the pulse, and clears once the core is out of reset and the synchronized
+acknowledge is low. The slave reads the flag through a second pair of
+``hclk`` flops, so it sees each change two rising edges of ``hclk`` later,
+and every part of it sees the same value, ``STATUS.CORE_RESET`` included.
+While the slave sees the flag set, every core-domain or table access ends
+with ERROR. The two flops take no reset, so at power-up ``hclk`` must run
+for at least two cycles with ``rst_n`` low before ``hresetn`` is released.
+
+A transfer is taken at the rising edge of ``hclk`` that samples its address
+phase. Below, edge `n` is the `n`-th rising edge of ``hclk`` after the event,
+with the event meeting setup to the first. An event that misses setup to the
+first edge may be seen one edge later.
 
 =================  ==========================  ==================================
-Event              Acknowledge synchronizer    Core reset flag
+Event              Acknowledge synchronizer    Core reset flag, as transfers see it
 =================  ==========================  ==================================
-``rst_n`` falls    Follows the core's          Set at once, however short the
-                   acknowledge, which the      pulse
+``rst_n`` falls    Follows the core's          Clear for transfers taken at edges
+                   acknowledge, which the      1 and 2, and set from edge 3
                    core reset clears
-``rst_n`` rises    Follows the core's          Still set for transfers taken at
-                   acknowledge                 the first three rising edges of
-                                               ``hclk`` after the rise (with
-                                               ``rst_n`` meeting setup to the
-                                               first); it clears once ``rst_n``
-                                               has passed a two-flop
-                                               synchronizer and the synchronized
-                                               acknowledge is low
+``rst_n`` rises    Follows the core's          Still set for transfers taken up
+                   acknowledge                 to edge 5, and clear for
+                                               transfers taken from edge 6, once
+                                               the synchronized acknowledge is
+                                               low. After a pulse shorter than
+                                               two ``hclk`` periods, edges 1
+                                               and 2 after the rise may still
+                                               see it clear, as edges 1 and 2
+                                               after the fall
 ``hresetn`` falls  Both flops set to 1 at      Unchanged, since an AHB reset
-                   once, as if the core were   neither sets nor clears it
-                   acknowledging
+                   once, as if the core were   neither sets nor clears the flag
+                   acknowledging               or the flops that read it
 ``hresetn`` low    Held at 1                   A set flag stays set
-``hresetn`` rises  Takes the core's            A set flag is still set for
-                   acknowledge at the first    transfers taken at the first
-                   rising edge of ``hclk``     three rising edges of ``hclk``
-                   and shows it from the       after the rise
-                   second
+``hresetn`` rises  Takes the core's            A flag still set in the slave is
+                   acknowledge at edge 1 and   seen set by transfers taken at
+                   shows it from edge 2        edges 1 to 5
 =================  ==========================  ==================================
 
-So if the flag is set when ``hresetn`` falls, even in the last ``hclk`` cycle
-before it would have cleared, you still see it set after the AHB reset. A
-``STATUS`` read taken at one of the first three rising edges of ``hclk`` after
-``hresetn`` rises shows ``CORE_RESET`` at 1, and a core-domain or table access
-taken there ends with ERROR. Until the synchronizer shows the core's
-acknowledge low, the slave also starts no core request.
+A core-domain or table access taken at edge 1 or 2 after ``rst_n`` falls
+still ends with ERROR and changes nothing. The slave sends it to the core,
+but after a core reset the core serves no request until the flag has reached
+it through the slave, set and cleared again, and the slave has dropped the
+request by then. An access already waiting for the core when ``rst_n`` falls
+ends with ERROR once the slave sees the flag, or with OKAY if the core had
+answered it before the reset.
+
+If the flag itself is still set when ``hresetn`` falls, even in the last
+``hclk`` cycle before it would have cleared (``hresetn`` meeting setup to
+that edge), you still see it set after the AHB reset.
+A ``STATUS`` read taken at one of the first five edges after ``hresetn`` rises
+then shows ``CORE_RESET`` at 1, and a core-domain or table access taken there
+ends with ERROR. Until the synchronizer shows the core's acknowledge low, the
+slave also starts no core request.
 
 
 When requests meet
@@ -419,19 +443,21 @@ When requests meet
    * - ``SECTOR`` or ``LEVER`` write in mid-traffic
      - Each candidate uses the old or new value of each register
    * - Core reset in mid-transfer
-     - The transfer ends with ERROR; the access may or may not have taken effect
+     - The transfer ends with ERROR, or with OKAY if the core had answered it before the reset ("Resets"). A read answered OKAY returns the value from before the reset. Either way the access may or may not have taken effect before the reset, and a core register written by it takes its reset value
+   * - Core-domain or table access taken at the first two rising edges of ``hclk`` after ``rst_n`` falls
+     - ERROR, nothing changes. A ``STATUS`` read taken there shows ``CORE_RESET`` as it was before the fall
    * - Core reset in mid-traffic with a ``STATION_MASK`` bit set
      - Candidates in flight are lost, and the result ports carry zeros with ``valid`` low. The table contents survive, so a table read after the reset returns the words loaded before it. ``STATION_MASK`` clears at the second rising edge of ``clk`` after ``rst_n`` falls and reads 0 once the flag has cleared, even if a write to it was cut by the reset
    * - Core reset shorter than one ``hclk`` period
-     - The same: the flag is set asynchronously
+     - The same: the flag is set asynchronously, and the slave sees it from the third rising edge of ``hclk`` after the fall
    * - AHB access in the first ``hclk`` cycle after the core reset ends
-     - ERROR while the flag is set, which it is at the first three rising edges of ``hclk``; served once it has cleared
+     - A core-domain or table access taken at the first five rising edges of ``hclk`` ends with ERROR, and one taken from the sixth is served, once the synchronized acknowledge is low
    * - ``STATION_MASK`` access in the first ``hclk`` cycle after the core reset ends
      - As any core-domain access: ERROR while the flag is set. Once it has cleared, a read returns 0 and a write takes effect
    * - AHB reset in mid-transfer
      - The slave returns to idle; the core access may still take effect; no other word changes
    * - AHB reset while the core reset flag is set
-     - The flag stays set through the reset and for transfers taken at the first three rising edges of ``hclk`` after ``hresetn`` rises
+     - The flag stays set through the reset and for transfers taken at the first five rising edges of ``hclk`` after ``hresetn`` rises
    * - AHB access in the first cycle after ``hresetn`` rises
      - Taken and served, except that a core-domain or table access ends with ERROR while the core reset flag is set ("Resets")
    * - ``STATION_MASK`` access in the first cycle after ``hresetn`` rises
@@ -444,6 +470,12 @@ When requests meet
      - Taken: the TAP leaves Test-Logic-Reset on the first edge with ``jtag_tms`` low
    * - Core reset during a BIST run
      - The engine returns to idle; the tables are invalid, and ``RUN`` at 1 does not restart it
+   * - Core reset as the BIST register captures, after a completed run
+     - The capture shows either the run's status (``DONE`` 1 with its ``MACRO_DONE``, ``MACRO_FAIL`` and ``FAIL_ADDR``) or the reset state (``DONE`` 0, bits 27:10 at 0)
+   * - ``RUN`` falling as a run ends
+     - The run either ends with ``DONE`` at 1 or stops with ``DONE`` at 0
+   * - ``RUN`` rising while ``rst_n`` is low, or before the third rising edge of ``clk`` after it rises
+     - No run starts, and ``BUSY`` and ``DONE`` stay 0. Write ``RUN`` 0 and then 1
 
 A BIST start that meets a table access on its own lane takes effect as below.
 The cycles are those of the access on the lane's table port ("Tables"). On an

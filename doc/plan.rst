@@ -239,10 +239,25 @@ and acknowledge handshake:
 * Each side's reset returns its own handshake level to 0.
 
 A core reset sets a flag in the ``hclk`` domain asynchronously, however short
-the pulse. While it is set, the ``hclk`` side ends any pending core access
-with ERROR, drops its request, and answers every new core access with ERROR.
-The flag clears once the core is out of reset (``rst_n`` seen high through a
-synchronizer in ``hclk``) and the synchronized acknowledge is low.
+the pulse. The flag clears once the core is out of reset (``rst_n`` seen high
+through a synchronizer in ``hclk``) and the synchronized acknowledge is low.
+The ``hclk`` side reads the flag only through a two-flop synchronizer, so
+that its state machine, its request and its read data all see one value. The
+flag's set is asynchronous, and registers that read it directly would each
+see it on their own side of an edge: a request could rise while the state
+machine ends the access with ERROR, and stay high with no access pending.
+While the synchronized flag is set, the ``hclk`` side ends any pending core
+access with ERROR, drops its request, and answers every new core access with
+ERROR. An access that the core answered before the reset ends with OKAY.
+
+The synchronized flag lags the reset by two ``hclk`` edges, and an access
+taken in that time still raises a request. A short core reset can end
+before that request rises, and the core would then serve it while the
+``hclk`` side ends it with ERROR. After its reset the core therefore serves
+no request until it has seen the synchronized flag, brought back into
+``clk`` through two flops, set and then clear. The ``hclk`` side drops its
+request at the first edge at which it sees the flag, and raises none while
+the flag is set, so every request raised before then is gone.
 
 A 64-bit table word is written as two 32-bit halves. The write of the low
 half (address offset 0) is kept in a staging register of the table-load unit,
@@ -278,7 +293,9 @@ Clock (port, SDC name)  Period    Domain
 ======================  ========  ================================================
 
 The three clocks are mutually asynchronous. Every crossing is a two-flop
-synchronizer, or data held stable and qualified by one. Each is bounded in the
+synchronizer, or data held stable and qualified by one. The asynchronous
+assertion of a reset counts as a crossing too, wherever another domain reads
+a flop that it clears (section "Release 2.2: reset crossings"). Each is bounded in the
 constraints by ``set_max_delay -ignore_clock_latency`` of one period of the
 faster clock with ``set_false_path -hold``, never by clock groups.
 
@@ -314,8 +331,9 @@ A reset of one domain leaves the other two running:
   and counter registers take their reset values, and every BIST engine
   returns to idle with the macros on their functional port. SRAM contents
   survive, except a word cut in mid-write or the words of a BIST run in
-  progress. A pending core access over AHB ends with ERROR, and new core
-  accesses end with ERROR until the flag clears. The TAP is untouched, and a ``RUN`` bit left at 1 does
+  progress. A pending core access over AHB ends with ERROR, unless the core
+  had answered it before the reset, and new core accesses end with ERROR
+  until the flag clears (interface specification, "Resets"). The TAP is untouched, and a ``RUN`` bit left at 1 does
   not start a new run.
 * AHB reset alone. The AHB slave returns to idle and its response is OKAY
   with ``hreadyout`` high. A core access in flight may still complete in the
@@ -422,12 +440,20 @@ specification.
 
 ``RUN`` is synchronized into ``clk``. ``BUSY`` and ``DONE`` are synchronized
 back into ``jtag_tck``. The per-macro status and ``FAIL_ADDR`` are captured
-only when the synchronized ``DONE`` is 1, and read as 0 otherwise. The engine
+only when the synchronized ``DONE`` is 1, and read as 0 otherwise. Their
+flops take no reset and change only from a start to the edge that sets
+``DONE``. A core reset clears ``DONE`` at once, while the synchronized
+``DONE`` still reads 1 for up to two ``jtag_tck`` edges, so a capture in that
+window shows the status of the run that set it. The engine
 clears ``DONE`` within four ``clk`` cycles of the update of ``RUN``. The update
 takes place on the falling edge of ``jtag_tck`` in Update-DR, and the
 earliest next capture is two and a half ``jtag_tck`` cycles later, after the
-synchronized ``DONE`` has fallen. A capture therefore never shows a stale
-``DONE`` with changing status at ``jtag_tck`` up to 10 MHz.
+synchronized ``DONE`` has fallen. The clear reaches the first flop of the
+``DONE`` synchronizer at most 31.2 ns after the update (35 ns at 7.0 ns):
+one period of crossing delay, two synchronizer cycles and the start edge,
+and one more period of crossing delay back. With ``jtag_tck`` low for at
+least 40 ns, a capture therefore never shows a stale ``DONE`` with changing
+status at ``jtag_tck`` up to 10 MHz.
 
 
 Sizes and margins
@@ -1046,3 +1072,84 @@ About eight repeater stages at island spacing fit a register-to-register path
 at 6.237 ns. The function of the first fix in metal is chosen, planned and
 reviewed as a release of its own, and is judged against release 2.1's final
 layout with its base layers frozen.
+
+
+Release 2.2: reset crossings
+============================
+
+Releases 1.1 to 2.1 let the asynchronous assertion of the core reset reach
+the logic of another domain in two places without a synchronizer:
+
+* The AHB slave's state machine, request, ``hreadyout``, ``hresp`` and read
+  data read the core reset flag directly. Each register can see the flag's
+  set on its own side of an ``hclk`` edge. A request can then rise while the
+  access ends with ERROR, and stay high with no access pending, after which
+  every core-domain access waits for ever. At the edge that completes an
+  access, the same split gives a one-cycle ERROR.
+* The core reset cleared each BIST engine's ``MACRO_DONE``, ``MACRO_FAIL``
+  and ``FAIL_ADDR`` at the same instant as ``DONE``, while the BIST register
+  qualified them by ``DONE`` synchronized into ``jtag_tck``. For up to two
+  ``jtag_tck`` edges after a core reset, a capture showed ``DONE`` 1 with the
+  status cleared, and a capture edge that met the clear could show a failing
+  lane as passing.
+
+Release 2.2 is release 2.1 with both repaired, laid out anew with spare
+islands at the same limits. The slave reads the flag through two ``hclk``
+flops, the core serves no request after its reset until it has seen that
+view of the flag set and clear, and the engine's status flops take no reset
+(sections "Memories and table load" and "Memory BIST" above). The repair is
+a patch set on release 2.1's sources, as the station mask was on release
+1.1's, and releases 1.1 to 2.1 stay as they are. A fix in metal on release
+2.1's spares was not chosen. The status flops would have to lose their
+reset pins, every reader of the flag in the AHB slave would need new wiring
+through two spare flops on ``hclk``, of which the islands hold one, and the
+core's handshake would need four more flops on ``clk``. A new run of the
+same flow gives the same floorplan, island plan and limits.
+
+The synchronized flag moves three edges of the interface specification,
+"Resets". After ``rst_n`` falls, transfers taken at the first two rising
+edges of ``hclk`` still see the flag clear, and an access already waiting
+ends with OKAY if the core had answered it before the reset. The flag is
+seen clear from the sixth edge after ``rst_n`` rises, not the fourth, and a
+flag still set when ``hresetn`` rises is seen for five edges, not three.
+
+The first layout of release 2.2 had the same flow as release 2.1 and ended
+at 53.60% utilization, outside the grade's band. The clock tree builder had
+driven the lane leaves of ``clk`` with buffers, where release 2.1's tree has
+inverters, at about 13,000 um2 more. Release 2.2's setting names the
+inverters ``sg13g2_inv_4`` and ``sg13g2_inv_8`` as the leaf drivers of the
+``clk`` branches, which gives 53.34%.
+
+Every place where one domain's reset reaches another domain's logic is
+listed below, with what makes it safe in release 2.2.
+
+==================  ==============================  ==========================================
+Reset               Signal and reader               Why it is safe
+==================  ==============================  ==========================================
+``rst_n``           Core reset flag, AHB slave      Read through two ``hclk`` flops (repaired).
+                                                    The core serves no request until it has
+                                                    seen them set and clear, through two
+                                                    ``clk`` flops
+``rst_n``           ``rst_n`` synchronizer in       Read only by the flag, which the reset
+                    ``hclk``                        holds set while it is low
+``rst_n``           Core acknowledge, AHB slave     Two-flop synchronizer
+``rst_n``           Core read data and error        No reset; change only while the
+                                                    acknowledge is low
+``rst_n``           Engine's ``DONE`` and busy,     Two-flop synchronizers
+                    BIST register
+``rst_n``           Engine's status, BIST register  No reset; change only from a start to
+                                                    the edge that sets ``DONE`` (repaired)
+``hresetn``         Request, core registers         Two-flop synchronizer
+``hresetn``         Acknowledge synchronizer, the   The flag is read only through its two
+                    flag's clear                    flops, so an AHB reset that meets the
+                                                    flag's clearing edge only decides whether
+                                                    it clears at that edge
+``hresetn``         Request address, data, write    No reset; change only while request
+                                                    and acknowledge are both low
+``jtag_trst_n``     ``RUN``, engine                 Two-flop synchronizer
+``jtag_trst_n``     ``BACKGROUND`` and ``MASK``,    Taken at a start. A clear that meets it
+                    engine                          falls with ``RUN``, which stops the run
+                                                    in its entry guard, before any memory
+                                                    access. Bits only fall, so no macro
+                                                    outside the host's ``MASK`` is enabled
+==================  ==============================  ==========================================
