@@ -236,7 +236,7 @@ GRADE_160_SPARES_OWN_CHECKS = \
     "scripts/spare_islands --damage --work $(GRADE_160_SPARES_CHECKS)/spare_islands_damage $(GRADE_160_SPARES_FINAL).def" \
     $(subst $(GRADE_160_CHECKS),$(GRADE_160_SPARES_CHECKS),$(subst $(GRADE_160_FINAL),$(GRADE_160_SPARES_FINAL),$(GRADE_160_OWN_CHECKS)))
 # Release 2.2's checks are release 2.1's on its own layout and design file, with the reset crossings'
-# check, which must fail on release 2.1's RTL
+# check, which must fail on release 2.1's RTL, the station mask's patched sources
 FIX_FINAL = $(FIX_DIR)/flow/6_final
 FIX_CHECKS = $(FIX_DIR)/checks
 FIX_OWN_CHECKS = \
@@ -297,7 +297,7 @@ SIGNOFF_OPTIONS ?=
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_RELEASE ?=
 SIGNOFF_QUEUE = $(SIGNOFF_CONFIGS:%=%:run) $(SIGNOFF_RELEASE:%=%:release)
-signoff: $(BASE_FLOW_DIR)/6_final.odb $(SIGNOFF_LAYOUTS) views
+signoff: $(BASE_FLOW_DIR)/6_final.odb $(SIGNOFF_LAYOUTS) $(ECO_SOURCES)/applied views
 	@if [ "$(GRADE)" != 143 ]; then echo "signoff: run make signoff without GRADE, SIGNOFF_CONFIGS picks the configurations"; exit 1; fi
 	@for config in $(SIGNOFF_RELEASE); do case " $(SIGNOFF_CONFIGS) " in *" $$config "*) ;; \
 	    *) echo "signoff: $$config is in SIGNOFF_RELEASE but not in SIGNOFF_CONFIGS, whose recorded run its release run waits for"; exit 1 ;; esac; done
