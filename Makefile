@@ -349,7 +349,8 @@ VIEW_MODES = func shift mbist
 MODEL_CONSTRAINTS = $(CONSTRAINTS:%=$(VIEW_WORK_DIR)/%)
 
 # Build release 1.1's set and that of each configuration in SIGNOFF_CONFIGS, and compare each
-# abstract with release 1.1's, which the chip keeps. The 160 MHz layouts' pins carry antenna figures
+# abstract with release 1.1's, which the chip keeps. The hand-off adds the IR report of each
+# configuration's sign-off run, release 1.1's only when it is among them. The 160 MHz layouts' pins carry antenna figures
 # of their own wiring, so those are listed apart and every other statement must be equal.
 views: release_views $(SIGNOFF_LAYOUTS)
 	@for name in $(GRADE_VIEW_NAMES); do \
@@ -365,7 +366,7 @@ views: release_views $(SIGNOFF_LAYOUTS)
 	done
 
 handoff: views
-	$(MAKE) --no-print-directory release_handoff
+	$(if $(filter $(TOP),$(SIGNOFF_NAMES)),$(MAKE) --no-print-directory release_handoff)
 	@for name in $(GRADE_VIEW_NAMES); do \
 	    case $$name in \
 	        muon_refit_160) settings="$(VIEWS_muon_refit_160)" ;; \
