@@ -262,16 +262,24 @@ Script                         Check
                                tie-offs, the spare flops' clocks and scan,
                                their places, and the spare area
 ``scripts/reset_crossings``    Runs the flag testbench
-                               (``eco/reset_crossing/core_reset_flag_tb.sv``)
+                               (``eco/reset_crossing/core_reset_flag_tb.sv``),
+                               the request testbench
+                               (``eco/reset_crossing/request_skew_tb.sv``)
                                and the bench's bist run on release 2.2's
                                sources. The flag testbench holds two copies
                                of the register unit, whose slave registers
                                take the core reset flag's set on either side
-                               of an ``hclk`` edge. With ``--damage`` it runs
-                               both on release 2.1's RTL, and the resets run
-                               on a copy of release 2.2's RTL whose core does
-                               not wait for the flag, and passes only if each
-                               fails for its own reason.
+                               of an ``hclk`` edge. The request testbench
+                               makes the core's request synchronizer see a
+                               write after a short core reset one or two
+                               ``clk`` edges late. With ``--damage`` it runs
+                               the flag testbench and the bist run on release
+                               2.1's RTL, the resets run on a copy of release
+                               2.2's RTL whose core does not wait for the
+                               flag, and the request testbench on a copy
+                               whose core sees the flag's view inverted, and
+                               passes only if each fails for its own
+                               reason.
 ``scripts/compare_lef``        The abstract of each 160 MHz layout equals
                                release 1.1's, statement by statement
 =============================  ================================================
@@ -518,7 +526,9 @@ leaf. The run at the fast corner measures the trees and lists the leads
 without judging them: the lead is bounded at the slow corner, where the read
 is timed, and at the fast corner the hold of the macros' outputs is
 sign-off's (plan, "Macro clocks"; review case GR-1). The last run slows a
-leaf of ``clk`` and must fail on its skew, as on release 1.1. Each table
+leaf buffer of ``clk`` and must fail on its skew, as on release 1.1. Where
+the leaves are inverters, as in release 2.2, it slows the first buffer of a
+lane's register tree a level up instead. Each table
 gives the judged skew over registers and macro clock pins, and beside it
 ``reg_skew``, over the registers alone, since the grade's macro clocks are
 early on purpose. ``scripts/address_hold`` (review case ER-1) runs on the

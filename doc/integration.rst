@@ -802,6 +802,68 @@ and 15.06 mV and 11.14 mV at 1.25 times that power, with 206.2 mA a rail
 at the virus power, as for release 2.0 within 0.1 mV.
 
 
+
+Release 2.2: reset crossings
+============================
+
+Release 2.2 is release 2.1 with the core reset's crossings repaired (design
+plan, "Release 2.2: reset crossings"), laid out anew with spare islands in
+the same places and the same mix. Its pins, outline and abstract are
+release 1.1's, and the chip takes it in place of release 2.1 with no
+change. What software sees differs at a core reset alone:
+
+- ``STATUS.CORE_RESET`` reads 1 from the third ``hclk`` edge after
+  ``rst_n`` falls, and 0 again from the sixth edge after ``rst_n`` rises.
+  A core-domain or table access taken from the fall of ``rst_n`` to the
+  fifth edge after its rise ends with ERROR and changes nothing, and one
+  taken from the sixth edge is served.
+- A core-domain access waiting for the core when ``rst_n`` falls may end
+  with OKAY, if the core had answered it before the reset.
+- A BIST capture just after a core reset shows either the last run's status
+  or the reset state, never ``DONE`` at 1 with the status cleared.
+
+Keep ``jtag_tck`` low for at least 40 ns of each cycle, and run ``hclk`` for
+at least two cycles with ``rst_n`` low at power-up (interface
+specification, "Ports" and "Resets").
+
+Figures of release 2.2's layout
+-------------------------------
+
+============  ======  =========  ==========  =======  ==============  ==============
+Clock         Corner  Earliest   Insertion   Skew     Mean at port    Farthest port
+                      sink (ns)  delay (ns)  (ns)     registers (ns)  register from
+                                                                      the mean (ns)
+============  ======  =========  ==========  =======  ==============  ==============
+``clk``       slow    1.563      2.025       0.462    1.792           0.171
+``clk``       typ     1.028      1.378       0.350    1.202           0.101
+``clk``       fast    0.729      1.012       0.284    0.865           0.077
+``hclk``      slow    0.957      1.037       0.080    1.001           0.044
+``hclk``      typ     0.643      0.747       0.104    0.672           0.067
+``hclk``      fast    0.444      0.577       0.133    0.478           0.092
+``jtag_tck``  slow    1.366      1.608       0.242    1.414           0.194
+``jtag_tck``  typ     0.949      1.152       0.203    0.994           0.158
+``jtag_tck``  fast    0.709      0.883       0.174    0.748           0.135
+============  ======  =========  ==========  =======  ==============  ==============
+
+The spare islands stand where release 2.1's do, with the same cells. The
+one spare flop on ``hclk`` is island ``r37c35``'s, where release 2.1's is
+``r37c22``'s, since the flow gives that flop the clock of most registers
+within 150 um, and the registers moved.
+
+The table comes from ``scripts/clock_tree_report`` on release 2.2's final
+DEF (``6d4277a7cf6ec66f``) with the grade's func constraints. Over the
+registers alone the ``clk`` skew at the slow corner is 0.351 ns. The macro
+leads are 0.220 to 0.289 ns at the slow corner and 0.097 to 0.139 ns at the
+fast corner. Give each clock pin the mean arrival of this table as its
+insertion delay at each corner.
+
+Release 2.2's sign-off (closing run of ``b5faf3f``) gives +0.145 ns of
+setup slack in func and mbist at the slow corner, and +0.048 ns of hold in
+shift and +0.062 ns in func and mbist at the fast corner. Its worst static
+drop is 12.28 mV on VDD and 8.98 mV on VSS at the virus power of 248.2 mW,
+and 15.35 mV and 11.23 mV at 1.25 times that power, with 206.8 mA a rail
+at the virus power.
+
 What was not checked
 ====================
 
