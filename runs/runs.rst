@@ -383,3 +383,40 @@ what each run decided.
      - 0, and no marker in sign-off's DRC
      - 1,218,781
      - release_2_1
+
+   * - Working checkout with the sources of ``9fbeeb7``, release 2.2's first layout: the flag and the status repaired
+     - GDS, and sign-off's slack check alone (``SIGNOFF PARTIAL``)
+     - +0.001 (sign-off's +0.061)
+     - 0.000
+     - +0.100 (sign-off's +0.048)
+     - not kept
+     - 0 routing violations
+     - not kept
+     - release_2_2
+   * - Working checkout with the sources of ``5cc0199``, the core waits for the flag, release 2.1's flow
+     - GDS, and sign-off's slack check alone (``SIGNOFF PARTIAL``)
+     - +0.008 (sign-off's +0.270)
+     - 0.000
+     - +0.078 (sign-off's +0.046)
+     - 2 gcell edges, repaired before detailed routing
+     - 0 routing violations
+     - 1,236,036
+     - release_2_2
+   * - Working checkout with the sources of ``7e1eb3a``, inverters at the ``clk`` leaves
+     - GDS, and sign-off's slack, timing and structure checks (``SIGNOFF PARTIAL``)
+     - +0.005 (sign-off's +0.145)
+     - 0.000
+     - +0.052 (sign-off's +0.048)
+     - 1 gcell edge, repaired before detailed routing
+     - 0 routing violations
+     - 1,225,364
+     - release_2_2
+   * - ``b5faf3f`` (release 2.2), clean checkout, release 2.2's configuration
+     - GDS and a whole sign-off, ``SIGNOFF PASS``, and ``SIGNOFF PASS`` at the release bars
+     - +0.005 (sign-off's +0.145)
+     - 0.000
+     - +0.052 (sign-off's +0.048)
+     - 1 gcell edge, repaired before detailed routing
+     - 0, and no marker in sign-off's DRC
+     - 1,225,364
+     - release_2_2

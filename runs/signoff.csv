@@ -50,6 +50,23 @@ muon_refit_160_spares,setup_slack_ns,0.247192
 muon_refit_160_spares,synth_cells,58709
 muon_refit_160_spares,timed_endpoints,59866
 muon_refit_160_spares,wire_length_um,6.02911e+06
+muon_refit_reset_crossing,bench_candidates_per_kcycle,3000
+muon_refit_reset_crossing,bench_latency_cycles,13
+muon_refit_reset_crossing,bench_workload_end_ns,63568
+muon_refit_reset_crossing,bench_workload_start_ns,13664
+muon_refit_reset_crossing,cell_area_um2,1.22536e+06
+muon_refit_reset_crossing,core_area_um2,4.40632e+06
+muon_refit_reset_crossing,die_area_um2,4.49756e+06
+muon_refit_reset_crossing,excepted_endpoints,3680
+muon_refit_reset_crossing,exceptions,16
+muon_refit_reset_crossing,hold_slack_ns,0.047823
+muon_refit_reset_crossing,max_delays_ns,46.237
+muon_refit_reset_crossing,period_ns,6.237
+muon_refit_reset_crossing,power_mw,248.183
+muon_refit_reset_crossing,setup_slack_ns,0.144843
+muon_refit_reset_crossing,synth_cells,58792
+muon_refit_reset_crossing,timed_endpoints,59752
+muon_refit_reset_crossing,wire_length_um,6.03845e+06
 muon_refit_station_mask,bench_candidates_per_kcycle,3000
 muon_refit_station_mask,bench_latency_cycles,13
 muon_refit_station_mask,bench_workload_end_ns,70130
